@@ -11,11 +11,10 @@ module tap_crossbar (
   output logic [127:0] tap
 );
 
-  logic         return_clk;
-  logic [127:0] return_data;
-  logic [2:0]   return_parity;
-  logic [2:0]   return_replace;
-  logic [15:0]  bank_data [8];
+  logic [7:0]   return_clk;
+  logic [7:0][15:0] bank_data;
+  logic [7:0][2:0]  return_parity;
+  logic [7:0][2:0]  return_replace;
   logic [15:0]  bank_tap [8];
   logic [15:0]  x_tap [8];
   logic [15:0]  y_tap [8];
@@ -23,30 +22,34 @@ module tap_crossbar (
   logic         tap_clk;
 
   // Read return register
-  clock_gate u_return_gate (
-    .clk         (clk),
-    .enable      (return_load),
-    .test_enable (scan_en),
-    .gated_clk   (return_clk)
-  );
+  // Each bank's slice has its own gate and its own copy of the parity and replace selects. Tap t
+  // reads only copy t, so no select register drives the whole crossbar, and separate gated clocks
+  // keep synthesis from merging the copies.
+  for (genvar b = 0; b < 8; b++) begin : g_return
+    clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (return_load),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk[b])
+    );
 
-  always_ff @(posedge return_clk) begin
-    return_data <= read_data;
-    return_parity <= parity;
-    return_replace <= replace;
+    always_ff @(posedge return_clk[b]) begin
+      bank_data[b] <= read_data[16*b +: 16];
+      return_parity[b] <= parity;
+      return_replace[b] <= replace;
+    end
   end
 
   for (genvar t = 0; t < 8; t++) begin : g_tap
     localparam logic [2:0] Tap = 3'(t);
 
     // Unscramble the banks
-    assign bank_data[t] = return_data[16*t +: 16];
-    assign bank_tap[t] = bank_data[Tap ^ return_parity];
+    assign bank_tap[t] = bank_data[Tap ^ return_parity[t]];
 
     // Replace upper voxels beyond the volume
-    assign x_tap[t] = (Tap[0] & return_replace[0]) ? bank_tap[t & 6] : bank_tap[t];
-    assign y_tap[t] = (Tap[1] & return_replace[1]) ? x_tap[t & 5] : x_tap[t];
-    assign z_tap[t] = (Tap[2] & return_replace[2]) ? y_tap[t & 3] : y_tap[t];
+    assign x_tap[t] = (Tap[0] & return_replace[t][0]) ? bank_tap[t & 6] : bank_tap[t];
+    assign y_tap[t] = (Tap[1] & return_replace[t][1]) ? x_tap[t & 5] : x_tap[t];
+    assign z_tap[t] = (Tap[2] & return_replace[t][2]) ? y_tap[t & 3] : y_tap[t];
   end
 
   // Tap register
