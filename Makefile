@@ -2,7 +2,7 @@
 
 SHELL = /bin/bash
 
-.PHONY: synth floorplan pdn place cts hold groute droute final clock-report flow-ci
+.PHONY: synth floorplan pdn place cts hold groute droute eco final clock-report flow-ci
 
 # Flow settings
 FLOW_BUILD = build/flow
@@ -79,18 +79,26 @@ droute: groute
 	  --outputs $(FLOW_BUILD)/droute/vts.odb $(OPENROAD_CHECKS) \
 	  "FLOW_INPUT=$(FLOW_BUILD)/groute/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/droute/vts.odb $(LOGGED_OPENROAD) flow/droute.tcl"
 
+# Timing repair on extracted wires
+eco: droute
+	$(STAGE) eco --dir $(FLOW_BUILD)/eco \
+	  --inputs $(FLOW_BUILD)/droute/stamp $(ROUTE_SCRIPTS) flow/eco.tcl $(FLOW_SDC) \
+	  --outputs $(FLOW_BUILD)/eco/vts.odb $(OPENROAD_CHECKS) \
+	  "FLOW_INPUT=$(FLOW_BUILD)/droute/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/eco/vts.odb $(LOGGED_OPENROAD) flow/eco.tcl"
+
 # Database, layout, netlist, parasitics and picture of the routed block
-final: droute
+final: eco
 	$(STAGE) final --dir $(FLOW_BUILD)/final \
-	  --inputs $(FLOW_BUILD)/droute/stamp $(ROUTE_SCRIPTS) flow/final.tcl flow/stream_gds.py $(FLOW_SDC) \
+	  --inputs $(FLOW_BUILD)/eco/stamp $(ROUTE_SCRIPTS) flow/final.tcl flow/stream_gds.py $(FLOW_SDC) \
 	  --outputs $(addprefix $(FLOW_BUILD)/final/vts.,odb def v spef png gds) $(OPENROAD_CHECKS) --tool "klayout -v" \
-	  "FLOW_INPUT=$(FLOW_BUILD)/droute/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/final/vts.odb $(LOGGED_OPENROAD) flow/final.tcl \
+	  "FLOW_INPUT=$(FLOW_BUILD)/eco/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/final/vts.odb $(LOGGED_OPENROAD) flow/final.tcl \
 	    && klayout -zz -rd def_file=$(FLOW_BUILD)/final/vts.def -rd gds_file=$(FLOW_BUILD)/final/vts.gds -r flow/stream_gds.py"
 
 # Clock latency and skew at both corners
 clock-report: final
 	for corner in slow fast; do \
-	  CLOCK_REPORT_CORNER=$$corner openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
+	  CLOCK_REPORT_DB=$(FLOW_BUILD)/final/vts.odb CLOCK_REPORT_SPEF=$(FLOW_BUILD)/final/vts.spef CLOCK_REPORT_CORNER=$$corner \
+	    openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done
 
 # Continuous integration through placement
@@ -128,3 +136,29 @@ power-check: place
 
 # Continuous integration
 ci: model-test function flow-ci gating-check reset-check latency-check scan-check
+
+# Checks on the routed block
+.PHONY: signoff final-checks scan-final latency-final power-final floorplan-final
+scan-final: final
+	python3 scripts/scan_shift.py --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/scan_final --threads $(FLOW_THREADS)
+
+latency-final: final
+	python3 scripts/latency.py --netlist $(FLOW_BUILD)/final/vts.v --out build/checks/latency_final --threads $(FLOW_THREADS)
+
+power-final: final
+	python3 scripts/power.py --odb $(FLOW_BUILD)/final/vts.odb --spef $(FLOW_BUILD)/final/vts.spef \
+	  --out build/checks/power_final --threads $(FLOW_THREADS)
+
+floorplan-final: final
+	openroad -python -no_init -exit scripts/check_floorplan.py \
+	  --floorplan $(FLOW_BUILD)/floorplan/vts.odb --placed $(FLOW_BUILD)/final/vts.odb
+
+final-checks: scan-final latency-final power-final floorplan-final clock-report gating-check reset-check
+
+# Sign-off
+# The block is rebuilt to GDS, then the sign-off command and the project's checks run on it. Every check runs even when one fails, and the target fails if any did.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(FLOW_THREADS) --record || status=1; \
+	$(MAKE) --keep-going final-checks || status=1; \
+	exit $$status

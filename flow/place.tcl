@@ -128,11 +128,14 @@ foreach {clock chain_count} {clk 8 axi_clk 1} {
 }
 
 # Repair slew, capacitance and fanout
+# Fanout trees of sg13g2_buf_1 gave the slowest stages of both failing path groups after routing (1.2 ns for 230 fF), so repair starts at buf_2.
 estimate_parasitics -placement
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup
-repair_timing -setup -skip_last_gasp -max_passes 10
+# The margin covers the 0.45 to 0.65 ns that routed and extracted wires lost against placement estimates in the first routes.
+repair_timing -setup -setup_margin 0.4 -skip_last_gasp -max_passes 10
 
 # Legalize
 detailed_placement

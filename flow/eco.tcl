@@ -1,0 +1,178 @@
+# Timing ECO on the routed block
+
+set design_input $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/report.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set stage_dir [file dirname $::env(FLOW_OUTPUT)]
+set start_time [clock seconds]
+
+# Report progress
+proc report_step {label} {
+  puts [format "ECO step: %-40s %5d s" $label [expr {[clock seconds] - $::start_time}]]
+}
+
+# Extract parasitics
+# Extraction runs in a session of its own on a written database, because it rewrites the wires that it reads and the rewrite breaks spacing rules. The kit's rules are nominal only, so the slow corner gets 12% more wire capacitance and the fast corner 12% less, as sign-off reads them. With that scaling the first routed trial read exactly sign-off's setup slack.
+proc extract_spef {odb_file spef_prefix} {
+  set commands [join [list "read_db $odb_file" "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules" \
+    "adjust_rc -cc_factor 1.12 -gndc_factor 1.12" "write_spef ${spef_prefix}_slow.spef" \
+    "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]" "write_spef ${spef_prefix}_fast.spef" \
+    exit] \n]
+  exec openroad -no_init -threads [ord::thread_count] << $commands >@ stdout 2>@ stderr
+}
+
+# Read parasitics at both corners
+proc read_corners {spef_prefix} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
+  }
+}
+
+# Record each cell's master and place
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# Record each net's pins
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Report timing on extracted wires
+set spef_file $stage_dir/routed
+extract_spef $design_input $spef_file
+read_corners $spef_file
+report_corners "routed, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_step "extraction"
+
+# Set the setup margin
+# The margin covers the nets that repair changes, which are estimated from global routes until they are routed and extracted again.
+set setup_margin 0.15
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $stage_dir/drc.rpt -output_maze $stage_dir/maze.log]
+
+# Record cells and nets before repair
+set old_places [cell_places]
+set old_pins [net_pins]
+
+# Repair on extracted wires
+# Repair estimates the nets that it changes from their incremental global routes. The extracted parasitics are read again over the estimates, so that every other net keeps them.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_corners $spef_file
+repair_design -slew_margin 20 -cap_margin 30
+report_step "design repair"
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
+report_step "setup repair"
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+report_step "hold repair"
+
+# Legalize new and resized cells
+# Unchanged cells are locked, so that only the cells that repair added or resized move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_places $name]
+      && [lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Unroute changed nets
+# A net is routed again when its pins changed, or when a cell on it moved or changed its master. The global router has already dropped the wires of most of these nets.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $old_places $name] || [dict get $old_places $name] ne $place} {
+    dict set changed_cells $name 1
+  }
+}
+set new_pins [net_pins]
+set changed_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set changed [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [dict get $new_pins $name]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed && ![$net isSpecial]} {
+    incr changed_nets
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "ECO: [dict size $changed_cells] cells added, resized or moved, $changed_nets nets to route again"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
+report_step "legalization and global route"
+
+# Fill and route
+filler_placement $fill_cells
+global_connect
+detailed_route {*}$route_args
+report_step "detailed route"
+
+# Repair antennas
+for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas] > 0} {incr antenna_round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $stage_dir/antennas.rpt
+report_step "antennas"
+
+# Check the routes
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "$violations routing violations remain"
+}
+check_placement -verbose
+check_supplies
+
+# Report timing on extracted wires
+write_db $::env(FLOW_OUTPUT)
+extract_spef $::env(FLOW_OUTPUT) $stage_dir/eco
+read_corners $stage_dir/eco
+report_corners "after ECO"
+report_step "extraction after ECO"
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format end
+}
+report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
