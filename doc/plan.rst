@@ -93,7 +93,8 @@ Cycles count from the clock edge that loads a sample's coarse footprint into the
    * - 2
      - Bank-local read-capture register (5.1 ns clock to data at the slow corner)
    * - 3
-     - Read return register at the central datapath
+     - Read return register at the central datapath, one slice for each bank with its own gate and
+       its own copy of the tap selects
    * - 4
      - Tap crossbar register
    * - 5, 6
@@ -166,6 +167,38 @@ While its copy of ready is low, the register interface answers every access with
 its request.
 
 The block is one flat level, so its timing is already flat and no budget is split between levels.
+
+Clock tree
+----------
+
+The ``clk`` tree is built by ``flow/cts.tcl`` in four parts, so that every register sees the same
+number of buffers between the pin and its gate.
+
+* The trunk runs from the west ``clk`` pin to the centre of the logic area (about 1.86 mm) through
+  ``sg13g2_buf_16`` repeaters no more than 450 um apart.
+* Three binary levels of equal wires split the trunk into eight taps along the logic area, one for
+  each 437.5 um region under a bank.
+* Each clock gate takes its clock from the tap of its region. A gate whose registers spread over
+  several regions is copied into every region that holds at least eight of them, so no gated net
+  crosses the block. The copies share the gate's enable. Gates are then moved from the centre of
+  their registers toward the tap as far as the setup slack of their enable allows, which keeps the
+  ungated wiring short. Ungated registers get one ``sg13g2_buf_8`` per region in place of a gate.
+* The tree builder adds leaf trees below the taps and the gates only, in clusters of at most eight
+  sinks, because Liberty's fanout limit of 8 binds clock nets too. A leaf buffer left with more than
+  eight loads gets a twin.
+
+The bank gates stay beside their SRAM, so that each macro's clock pins branch from the same point
+as the bank's address and capture registers. After the leaf trees are built, the branches are
+balanced. A branch that is early against the 80th percentile of its domain gets ``sg13g2_buf_2``
+padding after its gate, so that the padding is gated too. ``axi_clk`` clocks few registers and has
+one branch from its west pin.
+
+Hold at the SRAM inputs is repaired before general hold repair, with a chain of delay cells at
+each address and data pin inside the bank's strip, sized by the pin's miss at both corners.
+
+The first routed trial with this structure (run r04) had 2.48 ns of insertion delay and 0.39 ns of
+skew at the slow corner, with 206 gates after copying. ``make clock-report`` gives the latency and
+skew at the port registers and at the banks for both corners on the final database.
 
 Test and clock gating
 ---------------------

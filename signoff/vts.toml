@@ -1,10 +1,14 @@
 include = "signoff/vts.limits.toml"
 design = "design.json"
 
+# Flow build folder, which a trial run can move with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/vts.v"
-odb = "build/flow/final/vts.odb"
-gds = "build/flow/final/vts.gds"
+synth = "$flow/synth/vts.v"
+odb = "$flow/final/vts.odb"
+gds = "$flow/final/vts.gds"
 
 # SRAM banks
 [[macro]]
@@ -75,3 +79,29 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets inactive while it shifts"
+
+# Register interface bits without storage
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers only OKAY and SLVERR, which differ in bit 1"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[12]", "axi_rdata[13]", "axi_rdata[14]", "axi_rdata[15]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
+reason = "no register has a field in bits 12 to 15 or 28 to 31, which read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no register has a field in bits 12 to 15 or 28 to 31, so writes there are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["sample_data[92]"]
+reason = "the sample index field is eight bits wide, but a segment holds at most 128 samples, so its top bit is always 0"
