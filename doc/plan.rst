@@ -245,9 +245,27 @@ Floorplan
 The SRAM row fixes the width. Eight macros of 419.95 um with seven gaps of 20 um make a row of
 3499.6 um, so the core is 3499.68 um wide on the placement grid. The height follows from the
 area at 52% starting utilization, measured at floorplan on the netlist after scan replacement and
-before any repair buffering: with 981,899 um2 at synthesis (460,164 um2 of it SRAM) and the scan
-flops and tie cells added, the core needs 2,129,835 um2 and is 608.58 um tall. The die, with its
-margins, is 3519.84 x 631.26 um.
+before any repair buffering, in whole rows of 3.78 um.
+
+The outline was fixed at RTL freeze on the frozen netlist (991,268 um2 at synthesis, 460,164 um2
+of it SRAM, with the scan flops and tie cells added):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 3499.68 x 616.14 um (163 rows), 2,156,293 um2
+   * - Die
+     - 3519.84 x 638.82 um
+   * - Aspect ratio
+     - 5.68:1 (core), long side south
+   * - Starting utilization
+     - 51.7%, cells and macros together
+
+``flow/floorplan.tcl`` keeps the 163 rows and reports how many rows the current netlist would
+need for 52%, so that a later netlist change shows up without moving the outline.
 
 The specification asks for an outline of about 1.6:1 with the long side south, and for one row of
 banks along the north edge. Both can't hold at 52%. A 1.6:1 die as wide as the row would be about
@@ -255,7 +273,7 @@ banks along the north edge. Both can't hold at 52%. A 1.6:1 die as wide as the r
 at 52%, but they break the single row, and the upper row's pins would face the lower row's backs,
 with every upper-bank signal escaping sideways through a channel, because no signal layer crosses
 a macro from north to south. The block keeps the single row, its pin direction and the 52% start,
-and the aspect ratio (5.75:1) stays an open item for the owner of the requirements.
+and the aspect ratio (5.68:1) stays an open item for the owner of the requirements.
 
 * The banks sit in one row, 0 to 7 from west to east, in orientation R0 (pins south), with their
   top edges on the core's north edge and hard placement blockages over the 20 um gaps.

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 puts [format "Area: cells %.0f um2, macros %.0f um2, instances %d" $cell_area $macro_area [llength [$block getInsts]]]
 
 # Size the core
-# The SRAM row sets the width. The height gives 52% utilization of cells and macros together, in whole rows.
+# The SRAM row sets the width. The height was fixed at RTL freeze at the 163 rows that gave 52% utilization of cells and macros together on the frozen netlist. The rows that the current netlist would need are reported beside it.
 set utilization 0.52
 set site_width 0.48
 set row_height 3.78
@@ -62,7 +62,10 @@ set bank_count 8
 set row_width [expr {$bank_count * $sram_width + ($bank_count - 1) * $sram_gap}]
 set core_width [expr {ceil($row_width / $site_width) * $site_width}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_rows 163
+set needed_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+puts "Rows: $core_rows fixed at RTL freeze, $needed_rows for 52% utilization of this netlist"
+set core_height [expr {$core_rows * $row_height}]
 set core_left 10.08
 set core_bottom [expr {3 * $row_height}]
 set core_right [expr {$core_left + $core_width}]
