@@ -62,9 +62,57 @@ report_corners "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_step "extraction"
 
+# Find SRAM outputs far from their register
+# An SRAM output's Liberty limit is 64 fF, and it can't be resized. Placement can pull a read-capture register along its bank's strip toward the datapath, up to 240 um in run r05, so such an output gets a buffer at its pin. Moving the register back would leave the incremental global router with routes to its old place.
+set capture_reach 50.0
+set far_captures {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_bottom [ord::dbu_to_microns [[$inst getBBox] yMin]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] findITerm SCD] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+    set distance [ord::dbu_to_microns [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]]
+    if {$distance > $capture_reach} {
+      lappend far_captures [list [[lindex $loads 0] getInst] [ord::dbu_to_microns $pin_x] [expr {$macro_bottom - 6.0}]]
+    }
+  }
+}
+puts "SRAM outputs with a register more than $capture_reach um away: [llength $far_captures]"
+
+# Stop when nothing is left to repair
+set clean [expr {[llength $far_captures] == 0 && [sta::max_capacitance_violation_count] == 0
+  && [sta::max_slew_violation_count] == 0}]
+foreach corner {slow fast} {
+  foreach min_max {max min} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] $min_max] < 0.0} {
+      set clean 0
+    }
+  }
+}
+if {$clean} {
+  puts "ECO: timing and limits met, database kept"
+  write_db $::env(FLOW_OUTPUT)
+  exit
+}
+
 # Set the setup margin
-# The margin covers the nets that repair changes, which are estimated from global routes until they are routed and extracted again.
-set setup_margin 0.15
+# The margin covers the nets that repair changes, which are estimated from global routes until they are routed and extracted again. In run r05 a margin of 0.15 ns left a lerp path 0.07 ns short once it was routed.
+set setup_margin 0.3
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -80,6 +128,14 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_corners $spef_file
+detailed_placement
+set buffered 0
+foreach capture $far_captures {
+  lassign $capture register x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$register getName]/D] -location [list $x $y] \
+    -buffer_name sram_output_$buffered -net_name sram_output_$buffered
+  incr buffered
+}
 repair_design -slew_margin 20 -cap_margin 30
 report_step "design repair"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
@@ -88,12 +144,12 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 report_step "hold repair"
 
 # Legalize new and resized cells
-# Unchanged cells are locked, so that only the cells that repair added or resized move.
+# Unchanged cells are locked, so that only the cells that repair added, resized or moved are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_places $name]
-      && [lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $old_places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
