@@ -378,3 +378,11 @@ logic, and with seed 2, 29 of 30 and 19 of 20. Three survivors are known and hav
 * Seed 2, number 107: ``fill_ready`` low for one extra cycle when a held fill beat is released.
   The release time depends on when the older descriptor's last read ends, which the ports don't
   show, so a test would have to be tuned to the design's exact cycle count.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dd7cd69, which gave each bank its own read return slice after the
+first routed trials. The outline is fixed with it (see Floorplan): core 3499.68 x 616.14 um, die
+3519.84 x 638.82 um, 5.68:1, 51.7% starting utilization. A later RTL change needs a reason from a
+report, a review or a failing test, and the run or test that shows it is named in its commit.
