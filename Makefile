@@ -80,13 +80,12 @@ droute: groute
 	  "FLOW_INPUT=$(FLOW_BUILD)/groute/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/droute/vts.odb $(LOGGED_OPENROAD) flow/droute.tcl"
 
 # Timing repair on extracted wires
-# A second round starts from the first one's routes and stops at once when the first left nothing to repair.
+# One round only. A second round on the first one's database stops with RSZ-0074, because its stored global routes no longer match the nets that antenna repair changed.
 eco: droute
 	$(STAGE) eco --dir $(FLOW_BUILD)/eco \
 	  --inputs $(FLOW_BUILD)/droute/stamp $(ROUTE_SCRIPTS) flow/eco.tcl $(FLOW_SDC) \
 	  --outputs $(FLOW_BUILD)/eco/vts.odb $(OPENROAD_CHECKS) \
-	  "FLOW_INPUT=$(FLOW_BUILD)/droute/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/eco/round_1.odb $(LOGGED_OPENROAD) flow/eco.tcl \
-	    && FLOW_INPUT=$(FLOW_BUILD)/eco/round_1.odb FLOW_OUTPUT=$(FLOW_BUILD)/eco/vts.odb $(LOGGED_OPENROAD) flow/eco.tcl"
+	  "FLOW_INPUT=$(FLOW_BUILD)/droute/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/eco/vts.odb $(LOGGED_OPENROAD) flow/eco.tcl"
 
 # Database, layout, netlist, parasitics and picture of the routed block
 final: eco

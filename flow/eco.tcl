@@ -123,10 +123,10 @@ set old_places [cell_places]
 set old_pins [net_pins]
 
 # Repair on extracted wires
-# Repair estimates the nets that it changes from placement, because the global routes stored in a database that an earlier round changed no longer match its nets (RSZ-0074). The extracted parasitics are read again over the estimates, so that every other net keeps them.
+# Repair estimates the nets that it changes from their incremental global routes. The extracted parasitics are read again over the estimates, so that every other net keeps them.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 read_corners $spef_file
 detailed_placement
 set buffered 0
