@@ -128,3 +128,12 @@ with the change that followed and the run that covers it. Bench runs are named b
        before it, and each beat leaves only when no live reference has recorded a number at or below
        its own.
      - ``ordering`` (fill, descriptor, fill in consecutive cycles)
+   * - 17
+     - After routing, the read return's parity register drove the select of every crossbar
+       multiplexer over the whole 3.5 mm of the logic area, and setup missed by 0.776 ns at the slow
+       corner (run r04). Found by the sign-off run of the routed trial, not by a review. The change
+       keeps every port, register and latency, so no new review of the plan was run for it.
+     - high
+     - One read return slice for each bank, with its own gate and its own copy of the parity and
+       replace selects, which only its tap reads. The latency stays at 13 cycles.
+     - Bench runs on the RTL and netlists, equivalence, and sign-off timing of runs r05 and r06

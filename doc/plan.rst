@@ -196,9 +196,10 @@ one branch from its west pin.
 Hold at the SRAM inputs is repaired before general hold repair, with a chain of delay cells at
 each address and data pin inside the bank's strip, sized by the pin's miss at both corners.
 
-The first routed trial with this structure (run r04) had 2.48 ns of insertion delay and 0.39 ns of
-skew at the slow corner, with 206 gates after copying. ``make clock-report`` gives the latency and
-skew at the port registers and at the banks for both corners on the final database.
+In run r06 the tree had 222 gates after copying, a mean insertion delay of 2.57 ns and 0.455 ns of
+skew over all ``clk`` sinks at the slow corner (0.218 ns over the port registers), and 1.17 ns and
+0.204 ns at the fast corner. ``make clock-report`` gives these figures, and each bank's clock pins
+against its capture, write and issue registers, on the final database.
 
 Test and clock gating
 ---------------------

@@ -59,3 +59,33 @@ first column.
      - 0
      - not recorded
      - 39,360
+   * - `r04 <r03_first_route.rst>`_
+     - f9d31ad
+     - GDS, whole sign-off run
+     - -0.776
+     - -6.04
+     - +0.023
+     - 0
+     - 0
+     - 1,225,033
+     - 42,064
+   * - `r05 <r05_repair_margin.rst>`_
+     - a38f886
+     - detailed routing, ECO trials
+     - -0.088
+     - -0.13
+     - met
+     - 0
+     - 0
+     - 1,248,002
+     - 40,965
+   * - `r06 <r06_make_signoff.rst>`_
+     - 53f91cf
+     - GDS, make signoff
+     - -0.016
+     - -0.016
+     - +0.046
+     - 0
+     - 0
+     - 1,249,187
+     - 43,610
