@@ -90,7 +90,7 @@ corner as the requirements ask. The difference was not examined::
 
     SIGNOFF FAIL vts (not signed off): 26 passed; failed: clocks, electrical, record; open: slack
 
-The project's checks on the routed block (run from the same build folder):
+The project's checks on the routed block, which ``make signoff`` ran after the sign-off command. All passed, and the target ended with exit status 1 because of the sign-off verdict:
 
 .. list-table::
    :header-rows: 1

@@ -72,8 +72,9 @@ placement, the early sign-off run on the placed database, and the floorplan, clo
 four-state reset, latency and scan shift checks. It takes about 8 minutes on 8 threads.
 
 `make signoff` rebuilds the block from the checkout to GDS, runs `signoff run signoff/vts.toml`
-in full with `--record`, and then the project's checks on the routed block. It takes about
-two and a half hours on 8 threads and runs outside CI.
+in full with `--record`, and then the project's checks on the routed block. It takes about three
+hours on 8 threads and runs outside CI. In run r06 the flow took 86 minutes, 48 of them in
+detailed routing and the ECO, and the sign-off run 67 minutes, most of it DRC.
 
 | Target | What it does |
 |---|---|
