@@ -84,7 +84,9 @@ The slew miss sits on the leaf clock nets of the read return slices that run r05
 The run's verdict was ``SIGNOFF FAIL``: the clock slew miss was not yet listed, and two pending
 rows that no longer failed (the 327 fF load of run r04, and the missing record) were still in
 ``signoff/pending``. The next commit lists the slew miss and removes the two rows, which leaves
-setup, clock slew and the outline as the open items. Sign-off's own power figure is 68.08 mW, against
+setup, clock slew and the outline as the open items. With that list, ``signoff run --only
+clocks,electrical,slack,record`` on the same build gave OPEN for slack and clocks and passed
+electrical and record. DRC and the other checks were not run again. Sign-off's own power figure is 68.08 mW, against
 53.46 mW for full load from the project's script, which counts standard cells only at the typical
 corner as the requirements ask. The difference was not examined::
 
