@@ -115,11 +115,9 @@ pin-table: final
 	openroad -python -no_init -exit scripts/pin_table.py --odb $(FLOW_BUILD)/final/vts.odb --out doc/pin_table.rst
 
 # Continuous integration through placement
-# The read-capture registers sit up to 540 um of wire from their SRAM output pins against the plan's 50 um, and the ECO buffers those outputs. The miss stays listed until placement puts each register under its pin.
-FLOORPLAN_KNOWN_MISSES = --known-miss "capture distance"
 flow-ci: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/vts.odb
-	openroad -python -no_init -exit scripts/check_floorplan.py $(FLOORPLAN_KNOWN_MISSES) \
+	openroad -python -no_init -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_BUILD)/floorplan/vts.odb --placed $(FLOW_BUILD)/place/vts.odb
 
 # Reference model
@@ -165,7 +163,7 @@ power-final: final
 	  --out build/checks/power_final --threads $(FLOW_THREADS)
 
 floorplan-final: final
-	openroad -python -no_init -exit scripts/check_floorplan.py $(FLOORPLAN_KNOWN_MISSES) \
+	openroad -python -no_init -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_BUILD)/floorplan/vts.odb --placed $(FLOW_BUILD)/final/vts.odb
 
 final-checks: scan-final latency-final power-final floorplan-final clock-report gating-check reset-check views

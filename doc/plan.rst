@@ -507,3 +507,8 @@ Changes after the freeze:
        position bits of all twelve contexts. Adding the step at the pick, tried first, put the
        grant, the pick and the 20-bit carry into one path of 7.0 ns at placement (-0.10 ns).
        Latency and the sample order are unchanged.
+   * - Each lerp unit keeps its own weight register (``keep`` on the register's process).
+     - Run r07's worst setup path at sign-off (+0.108 ns at slow) started at a weight register that
+       synthesis had merged over the four x units, so one flop drove the partial products of four
+       multipliers (0.64 ns clock to output). A trial with one register per unit placed at
+       +0.33 ns against -0.25 ns. The function is unchanged.

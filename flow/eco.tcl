@@ -15,12 +15,12 @@ proc report_step {label} {
 }
 
 # Extract parasitics
-# Extraction runs in a session of its own on a written database, because it rewrites the wires that it reads and the rewrite breaks spacing rules. The kit's rules are nominal only, so the slow corner gets 12% more wire capacitance and the fast corner 12% less, as sign-off reads them. With that scaling the first routed trial read exactly sign-off's setup slack.
+# Extraction runs in a session of its own on a written database, because it rewrites the wires that it reads and the rewrite breaks spacing rules. The kit's rules are nominal only, so the slow corner gets 12% more wire capacitance and the fast corner 12% less, as sign-off reads them. With that scaling the first routed trial read exactly sign-off's setup slack. Each adjust_rc scales the extracted values, not those of the one before, so each corner takes its own factor.
 proc extract_spef {odb_file spef_prefix} {
   set commands [join [list "read_db $odb_file" "define_process_corner -ext_model_index 0 X" \
     "extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules" \
     "adjust_rc -cc_factor 1.12 -gndc_factor 1.12" "write_spef ${spef_prefix}_slow.spef" \
-    "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]" "write_spef ${spef_prefix}_fast.spef" \
+    "adjust_rc -cc_factor 0.88 -gndc_factor 0.88" "write_spef ${spef_prefix}_fast.spef" \
     exit] \n]
   exec openroad -no_init -threads [ord::thread_count] << $commands >@ stdout 2>@ stderr
 }

@@ -5,7 +5,8 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 
 # Place globally
-# Timing-driven placement works while the scan flops are unstitched. On this design it took placed setup slack from -1.6 ns to -0.6 ns.
+# Timing-driven placement works while the scan flops are unstitched. On this design it took placed setup slack from -1.6 ns to -0.6 ns. The placer's own repair buffers long nets, and chains of sg13g2_buf_1 from it set the slowest lerp stages, so that cell is barred from here on.
+set_dont_use sg13g2_buf_1
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # Find each bank's cells
@@ -57,6 +58,76 @@ foreach strip $strips {
   }
   puts [format "Bank %d: %d cells, %d pulled into the strip, farthest by %.1f um" $bank [llength $members] \
     $moved [ord::dbu_to_microns $farthest]]
+}
+
+# Remove buffers from the read data
+# The placer's own repair buffers some read data nets, and the capture register moves under the pin below, so the buffers only add delay. They are unlinked in the database, because remove_buffers, given the six names right after global placement, reported 6,279 buffers removed.
+set read_buffers {}
+foreach strip $strips {
+  foreach output [[lindex $strip 1] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$output getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend read_buffers $inst
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+}
+foreach buffer $read_buffers {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  if {[llength [$output getBTerms]] > 0} {
+    error "[$buffer getName] drives a port"
+  }
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $buffer} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts "Read data: [llength $read_buffers] placement buffers removed"
+
+# Put each read capture register under its SRAM output
+# The read budget leaves the capture register about 50 um of wire from its B_DOUT pin, and the placer drew them up to 400 um along the strip toward the datapath. Each goes into the row under the macro with its D pin below the output pin, 17.7 um apart, and legalization moves it only slightly from there.
+foreach strip $strips {
+  lassign $strip bank sram members
+  set box [$sram getBBox]
+  set row_y [expr {[$core yMin] + ([$box yMin] - [$core yMin]) / $row_height * $row_height - $row_height}]
+  set placed 0
+  foreach output [$sram getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found pin_x pin_y
+    foreach load [[$output getNet] getITerms] {
+      if {$load eq $output} {
+        continue
+      }
+      set register [$load getInst]
+      if {[[$load getMTerm] getName] ne "D" || [$register findITerm CLK] eq "NULL"} {
+        error "[$output getName] drives [$register getName] pin [[$load getMTerm] getName], not a capture register"
+      }
+      set d_x [[[$load getMTerm] getBBox] xCenter]
+      set x [expr {[$core xMin] + ($pin_x - $d_x - [$core xMin] + $site_width / 2) / $site_width * $site_width}]
+      $register setLocation $x $row_y
+      incr placed
+    }
+  }
+  puts [format "Bank %d: %d capture registers placed under their outputs" $bank $placed]
+  if {$placed != 16} {
+    error "bank $bank has $placed capture registers, 16 expected"
+  }
 }
 
 # Find each scan flop's clock
@@ -130,7 +201,6 @@ foreach {clock chain_count} {clk 8 axi_clk 1} {
 # Repair slew, capacitance and fanout
 # Fanout trees of sg13g2_buf_1 gave the slowest stages of both failing path groups after routing (1.2 ns for 230 fF), so repair starts at buf_2.
 estimate_parasitics -placement
-set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup

@@ -21,6 +21,11 @@ module lerp (
   always_ff @(posedge first_clk) begin
     low_q <= low;
     difference_q <= $signed({1'b0, high}) - $signed({1'b0, low});
+  end
+
+  // Keep a weight register in each unit
+  // Synthesis merges equal weight registers across units, and one flop then drives four multipliers.
+  (* keep *) always_ff @(posedge first_clk) begin
     weight_q <= weight;
   end
 
