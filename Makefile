@@ -151,7 +151,7 @@ power-check: place
 ci: model-test function flow-ci gating-check reset-check latency-check scan-check
 
 # Checks on the routed block
-.PHONY: signoff final-checks scan-final latency-final power-final floorplan-final
+.PHONY: signoff final-checks scan-final latency-final power-final floorplan-final antenna-final
 scan-final: final
 	python3 scripts/scan_shift.py --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/scan_final --threads $(FLOW_THREADS)
 
@@ -166,7 +166,12 @@ floorplan-final: final
 	openroad -python -no_init -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_BUILD)/floorplan/vts.odb --placed $(FLOW_BUILD)/final/vts.odb
 
-final-checks: scan-final latency-final power-final floorplan-final clock-report gating-check reset-check views
+# The kit's antenna rules with a diode counted only where it joins the net, on the final GDS
+antenna-final: final
+	openroad -python -no_init -exit scripts/antenna_strict.py --gds $(FLOW_BUILD)/final/vts.gds \
+	  --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/antenna_final --threads $(FLOW_THREADS)
+
+final-checks: scan-final latency-final power-final floorplan-final antenna-final clock-report gating-check reset-check views
 
 # Sign-off
 # The block is rebuilt to GDS, then the sign-off command and the project's checks run on it. Every check runs even when one fails, and the target fails if any did.

@@ -370,6 +370,14 @@ and the aspect ratio (5.68:1) stays an open item for the owner of the requiremen
 * The banks sit in one row, 0 to 7 from west to east, in orientation R0 (pins south), with their
   top edges on the core's north edge and hard placement blockages over the 20 um gaps.
 * A strip of 11 rows (41.6 um) under each macro holds that bank's registers, next to its pins.
+  Each read-capture register sits in the strip's top row with its D pin under the ``B_DOUT`` pin
+  that feeds it. The output pins stand 17.7 um apart, and a scan flip-flop is 16.8 um wide.
+* Each SRAM input that logic drives (36 a bank) gets an ``sg13g2_antennanp`` diode in a free site
+  of the strip, within 40 um of its pin, before global routing. The kit's antenna deck takes a net
+  as protected when a diode or a driver's junction lies anywhere on it, also where only a higher
+  metal joins it. ``make antenna-final`` runs the same rules with a junction counted only where
+  it is joined, and accepts a cumulative ratio up to 220 against the rule's 200. On run r07's GDS
+  it found two nets into bank 0's SRAM at 231.8 and 261.4.
 * The central datapath sits at the south centre, under banks 3 and 4, so the read return travels
   at most about 1.75 mm east or west.
 * The south edge carries the three wide ports on Metal2 at a 1.92 um pitch, in one span centred on
