@@ -7,6 +7,8 @@ SHELL = /bin/bash
 # Flow settings
 FLOW_BUILD = build/flow
 FLOW_THREADS = 8
+# The checks on the routed block run beside the sign-off command, so they take fewer threads.
+CHECK_THREADS = 4
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 FLOW_SCRIPTS = flow/setup.tcl
 ROUTE_SCRIPTS = flow/setup.tcl flow/report.tcl
@@ -107,7 +109,7 @@ VIEWS_DIR = build/views
 .PHONY: views
 views: final
 	FLOW_INPUT=$(FLOW_BUILD)/final/vts.odb FLOW_OUTPUT=$(VIEWS_DIR) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
-	  $(LOGGED_OPENROAD) flow/views.tcl
+	  stdbuf -oL openroad -no_init -threads $(CHECK_THREADS) -exit flow/views.tcl
 
 # Pin table for the integration notes
 .PHONY: pin-table
@@ -153,14 +155,14 @@ ci: model-test function flow-ci gating-check reset-check latency-check scan-chec
 # Checks on the routed block
 .PHONY: signoff final-checks scan-final latency-final power-final floorplan-final antenna-final
 scan-final: final
-	python3 scripts/scan_shift.py --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/scan_final --threads $(FLOW_THREADS)
+	python3 scripts/scan_shift.py --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/scan_final --threads $(CHECK_THREADS)
 
 latency-final: final
-	python3 scripts/latency.py --netlist $(FLOW_BUILD)/final/vts.v --out build/checks/latency_final --threads $(FLOW_THREADS)
+	python3 scripts/latency.py --netlist $(FLOW_BUILD)/final/vts.v --out build/checks/latency_final --threads $(CHECK_THREADS)
 
 power-final: final
 	python3 scripts/power.py --odb $(FLOW_BUILD)/final/vts.odb --spef $(FLOW_BUILD)/final/vts.spef \
-	  --out build/checks/power_final --threads $(FLOW_THREADS)
+	  --out build/checks/power_final --threads $(CHECK_THREADS)
 
 floorplan-final: final
 	openroad -python -no_init -exit scripts/check_floorplan.py \
@@ -169,14 +171,17 @@ floorplan-final: final
 # The kit's antenna rules with a diode counted only where it joins the net, on the final GDS
 antenna-final: final
 	openroad -python -no_init -exit scripts/antenna_strict.py --gds $(FLOW_BUILD)/final/vts.gds \
-	  --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/antenna_final --threads $(FLOW_THREADS)
+	  --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/antenna_final --threads $(CHECK_THREADS)
 
 final-checks: scan-final latency-final power-final floorplan-final antenna-final clock-report gating-check reset-check views
 
 # Sign-off
-# The block is rebuilt to GDS, then the sign-off command and the project's checks run on it. Every check runs even when one fails, and the target fails if any did.
+# The block is rebuilt to GDS, then the sign-off command and the project's checks run on it side by side. The checks' log is printed when both have ended. Every check runs even when one fails, and the target fails if any did.
 signoff: final
+	mkdir -p build/checks
 	status=0; \
+	$(MAKE) --keep-going final-checks > build/checks/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(FLOW_THREADS) --record || status=1; \
-	$(MAKE) --keep-going final-checks || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/final_checks.log; \
 	exit $$status
