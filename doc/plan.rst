@@ -206,6 +206,13 @@ slew.
 
 Hold at the SRAM inputs is repaired before general hold repair, with a chain of delay cells at
 each address and data pin inside the bank's strip, sized by the pin's miss at both corners.
+The flow times no hold path from ``scan_en`` and ``test_mode``, which sign-off holds constant in
+both modes. Timed from the clock edge they reached every scan enable and, through the reset
+bypass, every reset pin. Their 5,000 hold misses cost delay cells that sign-off never checks.
+In run r08 their repair ran for over 40 minutes, undoing buffer after buffer. Repair without its
+setup test finished in two minutes but put 2.5 ns of setup miss on the scan enable paths into the
+clock gates, so the undone buffers were most likely those on the scan enable tree. Setup from both
+ports stays timed.
 
 In run r07 the tree had 235 gates after copying and 2,197 buffers. On the final parasitics the
 ``clk`` sinks arrive between 2.325 and 2.984 ns at the slow corner (0.659 ns of skew, mean
@@ -401,8 +408,9 @@ Timing budget
   within 50 um of wire of the ``B_DOUT`` pin that feeds it. A read-capture register is a flip-flop
   whose D pin is driven by an SRAM read data output, directly or through buffers. The length runs
   from the pin through every buffer to the register, because a buffer that repair or the ECO puts
-  at the output spends part of the same budget, which ends at the register's setup. Run r02 gave
-  44.5 um at most, measured to the macro's outline rather than to the pin.
+  at the output spends part of the same budget, which ends at the register's setup. Placement
+  puts each register under its pin (see Floorplan). Run r08 gave 21.8 um at most after placement,
+  and after detailed routing the ECO stage found no register beyond 50 um.
 * Read return and address broadcast: up to 1.75 mm in one full cycle each, with repeaters.
 * Lerp: the first cycle forms the 17-bit difference, the second the 17 x 8 multiply, rounding and
   add. It is the worst placed path (run r02).

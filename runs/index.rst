@@ -99,3 +99,13 @@ first column.
      - 0
      - 1,249,024
      - 43,670
+   * - `r08 <r08_capture_placement.rst>`_
+     - 245d118
+     - ECO round 2 (detailed routing)
+     - met (ECO round 1)
+     - 0
+     - met (ECO round 1)
+     - 0
+     - 0
+     - 1,242,555
+     - -

@@ -8,18 +8,21 @@ eight `RM_IHPSG13_2P_256x16_c2_bm_bist` two-port SRAMs on IHP SG13G2.
 
 ![Routed block (run r07)](runs/routed.png)
 
-Release 1.0 is the commit tagged `v1.0`, which records run r07. The block is **signed off**:
-`make signoff` (run r07, on a clean checkout of commit 0b2c9ab) gave `SIGNOFF PASS`, with setup,
-hold, clock slew, electrical limits, IR drop, DRC and LVS met at every corner in both modes. One
-requirement is not met, and the sign-off command does not judge it: the outline is 5.68:1 against
-about 1.6:1 (see the plan, Floorplan). It stays listed in `signoff/pending`. The release run
-(`signoff run --release`) on the same build gave `SIGNOFF PASS` once the run's figures were
-recorded. Later commits changed the views, power and floorplan scripts and the documents, not the
-flow stages, so `make signoff` at the tag rebuilds the same database.
+The signed-off block is release 1.0, the commit tagged `v1.0`: `make signoff` (run r07, on a
+clean checkout of commit 0b2c9ab) gave `SIGNOFF PASS`, with setup, hold, clock slew, electrical
+limits, IR drop, DRC and LVS met at every corner in both modes. The figures below are that run's.
+
+The current flow (run r08, commit 245d118) places each read-capture register under the SRAM pin
+that feeds it, which run r07 did not, keeps one weight register in each lerp unit, puts antenna
+diodes at the SRAM inputs and no longer times hold from the static test ports. Run r08 met setup
+and hold at both corners after detailed routing, on sign-off-scaled extraction, and was in its
+ECO stage when this README was written. It has not been signed off (runs/r08_capture_placement.rst).
 
 The RTL was frozen at commit dd7cd69 with the outline: core 3499.68 x 616.14 um, die
-3519.84 x 638.82 um, aspect ratio 5.68:1, 51.7% starting utilization. One change followed for a
-setup miss in run r06, the stepped position of the ray contexts (see the plan, RTL freeze).
+3519.84 x 638.82 um, aspect ratio 5.68:1, 51.7% starting utilization. Two changes followed (see
+the plan, RTL freeze): the stepped position of the ray contexts, for a setup miss in run r06 (in
+release 1.0), and one weight register in each lerp unit, for the worst path of run r07 (after
+release 1.0).
 
 ## Targets and results
 
@@ -44,7 +47,7 @@ on the same database.
 | Starting utilization | 52% | 51.7% | floorplan, run r07 |
 | Outline | about 1.6:1, long side south | 5.68:1 (core 3499.68 x 616.14 um), open item | floorplan, run r07 |
 | Pins, SRAM row | wide ports south, the rest west; one bank row north, pins south | as specified | `scripts/check_floorplan.py`, run r07 |
-| Read capture registers | within 50 um of wire of their SRAM pin (plan) | 91 of 128 farther, worst 543 um; the ECO buffers those outputs; listed miss | `scripts/check_floorplan.py`, run r07 |
+| Read capture registers | within 50 um of wire of their SRAM pin (plan) | run r07: 91 of 128 farther, worst 543 um, the ECO buffers those outputs; run r08: 21.8 um at most after placement, none beyond 50 um after routing | `scripts/check_floorplan.py` (runs r07 and r08), ECO stage check (run r08) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified, no routing violation | sign-off, run r07 |
 | Coverage | 90% of lines and branches | passes, in CI | sign-off, run r07 |
 | Mutants | sign-off's bars | pass (one known survivor, see the plan) | sign-off, run r07 |
@@ -59,8 +62,8 @@ Closed:
 - Constraints for both modes, and the flow from synthesis to GDS with scan stitching, a planned
   clock tree held to sign-off's clock slew limit, hold repair at both corners and a post-route ECO
   stage that runs its rounds until timing and limits are met (`flow/`).
-- `make signoff` from a clean checkout (run r07), with `runs/signoff.csv` recorded, and the
-  hand-off views with their read-back (`make views`).
+- `make signoff` from a clean checkout (run r07, release 1.0), with `runs/signoff.csv` recorded,
+  and the hand-off views with their read-back (`make views`).
 - The project's own checks on the routed block: scan shift through all nine chains, four-state
   reset, latency, clock-gating share, power with its activity, floorplan and the clock report at
   three corners.
@@ -68,14 +71,19 @@ Closed:
 Open:
 - The outline's aspect ratio, which can't meet 1.6:1 with one row of eight banks at 52% (plan,
   Floorplan). It stands in `signoff/pending`.
-- 91 of the 128 read-capture registers sit farther than the plan's 50 um of wire from their SRAM
-  output pin (worst 543 um). Timing is met because the ECO buffers those outputs. Placement should
-  put each register under its pin. `scripts/check_floorplan.py` lists this as a known miss.
-- The ECO stage scales its fast-corner parasitics to 0.786 of nominal, not sign-off's 0.88,
-  because `adjust_rc` factors do not stack. Its hold repair at fast therefore works on less wire
-  capacitance than sign-off times. The views scale correctly.
-- The four x lerps share one weight register after synthesis, which sets the worst path
-  (+0.108 ns). Keeping one register in each unit placed at +0.33 ns in a trial that did not land.
+- Run r08, the current flow, is not signed off. It met setup and hold after detailed routing and
+  was in its ECO stage's second round, which mends four capacitance limits, when this README was
+  written. `make signoff` on it, the strict antenna check on its GDS and the views are still to run.
+  Until then the figures above are release 1.0's.
+- Release 1.0 places 91 of the 128 read-capture registers farther than the plan's 50 um of wire
+  from their SRAM pin (worst 543 um). The current flow puts each under its pin.
+- On release 1.0's GDS the kit's antenna rules, read with a junction counted only where it joins
+  the net (`make antenna-final`), find two nets into bank 0's SRAM at cumulative ratios of 231.8
+  and 261.4 against 200. The current flow puts a diode beside each SRAM input that logic drives.
+- Release 1.0's ECO stage wrote its fast-corner parasitics at 0.786 of nominal, not 0.88, so its
+  hold repair at fast saw less wire capacitance than sign-off times. The current flow is fixed.
+- The flow times no hold from `scan_en` and `test_mode`, which sign-off holds constant in both
+  modes. Their transitions between test phases are not timed by the flow or by sign-off.
 
 ## Using the repository
 
@@ -84,11 +92,10 @@ sign-off command on the lock, design, bench, coverage and mutants, the flow from
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
 four-state reset, latency and scan shift checks. It takes about 8 minutes on 8 threads.
 
-`make signoff` rebuilds the block from the checkout to GDS, runs `signoff run signoff/vts.toml`
-in full with `--record`, and then the project's checks on the routed block and `make views`. It
-takes about three hours on 8 threads and runs outside CI. In run r07 the flow took 97 minutes,
-62 of them in detailed routing and the ECO, and the sign-off run 70 minutes, most of
-it DRC.
+`make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
+signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
+checks on the routed block and `make views`. It runs outside CI. In run r07 the flow took
+97 minutes and the sign-off run 70 minutes, most of it DRC.
 
 | Target | What it does |
 |---|---|
@@ -98,6 +105,7 @@ it DRC.
 | `make flow-ci` | Flow through placement, early sign-off, floorplan check |
 | `make gating-check`, `reset-check`, `latency-check`, `scan-check`, `power-check` | The project's own checks in CI |
 | `make scan-final`, `latency-final`, `power-final`, `floorplan-final`, `clock-report` | The same checks, and the clock report at three corners, on the routed block |
+| `make antenna-final` | The kit's antenna rules on the final GDS, with a diode or junction counted only where it joins the net |
 | `make views` | Hand-off views of the routed block in `build/views/`, with their timing reports and read-back |
 | `make ci` | The test command |
 | `make signoff` | Rebuild to GDS, sign-off, the checks on the routed block and the views |
