@@ -11,6 +11,8 @@ eight `RM_IHPSG13_2P_256x16_c2_bm_bist` two-port SRAMs on IHP SG13G2.
 The signed-off block is release 1.0, the commit tagged `v1.0`: `make signoff` (run r07, on a
 clean checkout of commit 0b2c9ab) gave `SIGNOFF PASS`, with setup, hold, clock slew, electrical
 limits, IR drop, DRC and LVS met at every corner in both modes. The figures below are that run's.
+One requirement is not met, and sign-off does not judge it: the outline is 5.68:1 against about
+1.6:1 (see the plan, Floorplan).
 
 The current flow (run r08, commit 245d118) places each read-capture register under the SRAM pin
 that feeds it, which run r07 did not, keeps one weight register in each lerp unit, puts antenna
