@@ -105,8 +105,10 @@ It repaired 62 nets for 55 capacitance, 7 slew and 4 fanout misses. The worst we
 register outputs that now drive the read data from under the macro toward the datapath (0.36 pF
 on bank 7's ``read_data[3]`` against 0.30 pF). The second round found four outputs at the limit
 and repaired them. Its detailed
-routing had not ended after 15 minutes in one tile, running on one thread, when this record was
-written. ``make signoff`` starts when the ECO and final stages end, and its result is not part
+routing stopped advancing at 20% of the third guide-tile pass: after 35 minutes one worker was
+still running on one thread in the router's fixed-shape corner search
+(``FlexGCWorker::Impl::initNet_pins_polygonCorners_helper``) when this record was written. Its
+memory had grown from 5.6 to 8.4 GB as that tile started. The tile's place was not found. ``make signoff`` starts when the ECO and final stages end, and its result is not part
 of this record.
 
 Results

@@ -73,9 +73,9 @@ Closed:
 Open:
 - The outline's aspect ratio, which can't meet 1.6:1 with one row of eight banks at 52% (plan,
   Floorplan). It stands in `signoff/pending`.
-- Run r08, the current flow, is not signed off. It met setup and hold after detailed routing and
-  was in its ECO stage's second round, which mends four capacitance limits, when this README was
-  written. `make signoff` on it, the strict antenna check on its GDS and the views are still to run.
+- Run r08, the current flow, is not signed off. It met setup and hold after detailed routing. The
+  detailed routing of its ECO stage's second round, which mends four capacitance limits on read
+  data outputs, had stalled in one tile for 35 minutes when this README was written. `make signoff` on it, the strict antenna check on its GDS and the views are still to run.
   Until then the figures above are release 1.0's.
 - Release 1.0 places 91 of the 128 read-capture registers farther than the plan's 50 um of wire
   from their SRAM pin (worst 543 um). The current flow puts each under its pin.
