@@ -412,6 +412,12 @@ Timing budget
   puts each register under its pin (see Floorplan). Run r08 gave 21.8 um at most after placement,
   and after detailed routing the ECO stage found no register beyond 50 um.
 * Read return and address broadcast: up to 1.75 mm in one full cycle each, with repeaters.
+  From the capture registers under the macros the read data runs mostly on Metal5, and an
+  unbuffered net of that length reaches the registers' 0.30 pF output limit. Global-route
+  estimates give Metal5 0.169 fF/um, the value that the kit's extraction rules gave over the
+  routed nets of run r08, where the platform's 0.086 fF/um had read those nets at half their
+  extracted capacitance. Run r09 buffered 23 of them at global route, and its ECO had one
+  capacitance limit left to mend.
 * Lerp: the first cycle forms the 17-bit difference, the second the 17 x 8 multiply, rounding and
   add. It is the worst placed path (run r02).
 * SRAM input hold: the macro's Liberty asks 0.85 to 0.95 ns of hold on address and data at the

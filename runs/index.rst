@@ -101,7 +101,7 @@ first column.
      - 43,670
    * - `r08 <r08_capture_placement.rst>`_
      - 245d118
-     - ECO round 2 (detailed routing)
+     - ECO round 2 (detailed routing stalled, run ended)
      - met (ECO round 1)
      - 0
      - met (ECO round 1)
@@ -109,3 +109,13 @@ first column.
      - 0
      - 1,242,555
      - -
+   * - `r09 <r09_metal5_estimate.rst>`_
+     - c6f6a9d
+     - GDS, make signoff, views
+     - +0.413
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,244,569
+     - 42,508

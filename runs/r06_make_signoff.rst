@@ -7,7 +7,7 @@ through detailed routing equal those of run r05, and gave the same routed databa
 started at commit a38f886 and restarted twice at the ``eco`` stage while that stage was changed
 (run r05, ECO trials); every stage before it kept its result, since its inputs did not change.
 
-.. image:: routed.png
+.. image:: routed_r06.png
 
 Stage times, in seconds:
 

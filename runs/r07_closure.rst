@@ -6,7 +6,7 @@ calls while the context table, the clock tree stage and the ECO stage changed. E
 redone when the content of its inputs changed and kept otherwise, so the database is the one that
 the commit builds. Trials on the way are listed below with what they decided.
 
-.. image:: routed.png
+.. image:: routed_r07.png
 
 Stage times, in seconds, with a second flow run sharing the machine during placement to global
 route:

@@ -108,8 +108,10 @@ and repaired them. Its detailed
 routing stopped advancing at 20% of the third guide-tile pass: after 35 minutes one worker was
 still running on one thread in the router's fixed-shape corner search
 (``FlexGCWorker::Impl::initNet_pins_polygonCorners_helper``) when this record was written. Its
-memory had grown from 5.6 to 8.4 GB as that tile started. The tile's place was not found. ``make signoff`` starts when the ECO and final stages end, and its result is not part
-of this record.
+memory had grown from 5.6 to 8.4 GB as that tile started. The tile's place was not found.
+The run ended there without a final stage or sign-off. The capacitance misses came from the
+global-route estimates, which gave Metal5 half of its extracted capacitance; run r09
+(``r09_metal5_estimate.rst``) corrects that and replaces this run.
 
 Results
 -------
@@ -139,5 +141,5 @@ Results
      - 91 of 128 (final)
      - 0 of 128 (placed and routed)
 
-Not run or open: the ECO's second round, the final stage, sign-off and the project's checks on
-the routed block, and the strict antenna check on this GDS.
+Not run: the end of the ECO's second round, the final stage, sign-off and the project's checks
+on the routed block, and the strict antenna check on this GDS.
