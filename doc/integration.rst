@@ -67,8 +67,8 @@ them. ``axi_clk`` comes from a divider outside the block, so you must bring the 
 itself to the ``axi_clk`` pin and time the AXI4-Lite signals against that pin's clock, not against
 ``clk``. Declare the two clocks asynchronous in the chip's constraints.
 
-Each clock has its own tree inside the block. In run r07 the ``clk`` tree had a mean insertion
-delay of 2.57 ns at the slow corner and 1.17 ns at the fast corner. The Liberty views carry these
+Each clock has its own tree inside the block. In run r09 the ``clk`` tree had a mean insertion
+delay of 2.56 ns at the slow corner and 1.17 ns at the fast corner. The Liberty views carry these
 delays in their port arcs. The port budgets below count from the mean clock arrival at the
 block's registers, so a chip register that talks to a port gains or loses the difference between
 its own clock arrival and that mean.
@@ -77,7 +77,7 @@ Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every crossing is inside the block, where sign-off's crossing check covers it (passed in run
-r07). None of them needs a constraint at chip level beyond the asynchronous clock groups.
+r09). None of them needs a constraint at chip level beyond the asynchronous clock groups.
 
 .. list-table::
    :header-rows: 1
@@ -211,14 +211,14 @@ straps in via stacks under them. Over the SRAM row, Metal5 straps (2 um wide at 
 join the macros' Metal4 supply pins to TopMetal1.
 
 The static drop inside the block must stay within 3% of the supply on each rail, at sign-off's
-workload power, fed at the TopMetal1 pins. In run r07 sign-off measured 0.138% on VDD and
-0.144% on VSS (1.65 mV and 1.73 mV). The chip's grid drop up to the straps adds to the block's
+workload power, fed at the TopMetal1 pins. In run r09 sign-off measured 0.152% on VDD and
+0.137% on VSS (1.82 mV and 1.65 mV). The chip's grid drop up to the straps adds to the block's
 own, so the chip may use up to 2.85% of the supply for its own grid ahead of the block's
 TopMetal1 pins before the 3% budget is spent.
 
 The plan gives the block's power at the typical corner (Implementation plan, Power). For the
 chip's supply budget, use sign-off's figure, which adds the SRAM macros to the standard cells and
-averages over the whole full-load testbench run: 68.26 mW in run r07.
+averages over the whole full-load testbench run: 67.69 mW in run r09.
 
 Scan test
 ---------
@@ -271,7 +271,7 @@ Views
 Not signed off
 --------------
 
-In run r07, ``make signoff`` on a clean checkout, every sign-off check passed. One item stays
+In run r09, ``make signoff`` on commit c6f6a9d, every sign-off check passed. One item stays
 open against the specification:
 
 .. list-table::
@@ -279,7 +279,7 @@ open against the specification:
 
    * - Item
      - Specification
-     - Run r07
+     - Run r09
    * - Outline aspect ratio
      - about 1.6:1
      - 5.68:1, one row of eight banks at 52% (Implementation plan, Floorplan)

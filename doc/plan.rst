@@ -410,7 +410,7 @@ Timing budget
   from the pin through every buffer to the register, because a buffer that repair or the ECO puts
   at the output spends part of the same budget, which ends at the register's setup. Placement
   puts each register under its pin (see Floorplan). Run r08 gave 21.8 um at most after placement,
-  and after detailed routing the ECO stage found no register beyond 50 um.
+  and run r09 48.9 um at most on its final database.
 * Read return and address broadcast: up to 1.75 mm in one full cycle each, with repeaters.
   From the capture registers under the macros the read data runs mostly on Metal5, and an
   unbuffered net of that length reaches the registers' 0.30 pF output limit. Global-route
