@@ -109,7 +109,7 @@ The 20 worst setup endpoints at slow after the ECO, on its own extraction, by cl
    * - Lerp multiply (``g_x[3]`` result bits 14 and 15)
      - 2
      - +0.41
-   * - Register port slot gates (``u_active_gate`` enable)
+   * - Register file slot gates (``u_active_gate`` enable)
      - 2
      - +0.49
    * - ``scan_en`` into clock gates (metadata, read return, pass and stage gates)
@@ -204,6 +204,15 @@ The whole sign-off run, both modes at the slow, typical and fast corners on its 
 
 The exceptions cover 2,262 endpoints (run r07: 2,270), with the same 14 exceptions. ``--record``
 wrote the new figures to ``runs/signoff.csv``.
+
+The release run, ``signoff run signoff/vts.toml --release`` on the same build on 8 threads, after
+``--record`` had written those figures::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vts: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC, in 1,111 s, leaves out the kit's extra rules for a release of over 10,000 cells; the
+sign-off run above ran them.
 
 The project's checks on the routed block, which ``make signoff`` ran beside the sign-off command
 on 4 threads:

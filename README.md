@@ -14,8 +14,9 @@ modes, and the project's own checks passed on the routed block. The figures belo
 One requirement is not met, and sign-off does not judge it: the outline is 5.68:1 against about
 1.6:1 (see the plan, Floorplan).
 
-Release 1.0, the commit tagged `v1.0`, is the earlier sign-off (run r07, commit 0b2c9ab). Run r09
-differs from it in four ways: each read-capture register sits under the SRAM pin that feeds it,
+The release run (`signoff run signoff/vts.toml --release`) on run r09's build also gave
+`SIGNOFF PASS`; release 1.1 is the commit tagged `v1.1`. Release 1.0, the commit tagged `v1.0`,
+is the earlier sign-off (run r07, commit 0b2c9ab). Run r09 differs from it in four ways: each read-capture register sits under the SRAM pin that feeds it,
 each lerp unit keeps its own weight register, a diode stands beside each SRAM input that logic
 drives, and global-route estimates give Metal5 the capacitance that extraction gives it
 (runs/r08_capture_placement.rst, runs/r09_metal5_estimate.rst).
