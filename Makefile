@@ -2,7 +2,7 @@
 
 SHELL = /bin/bash
 
-.PHONY: synth floorplan pdn place cts hold groute droute eco final clock-report flow-ci
+.PHONY: synth floorplan pdn place cts hold groute droute eco final clock-report test-control-window flow-ci
 
 # Flow settings
 FLOW_BUILD = build/flow
@@ -103,6 +103,14 @@ clock-report: final
 	    openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done
 
+# Change window of scan enable and test mode
+test-control-window: final
+	for corner in slow fast; do \
+	  WINDOW_CORNER=$$corner WINDOW_DB=$(FLOW_BUILD)/final/vts.odb WINDOW_SPEF=$(FLOW_BUILD)/final/vts.spef \
+	  WINDOW_SDC="flow/constraints/func.sdc flow/constraints/interface.sdc" \
+	    openroad -no_init -exit scripts/test_control_window.tcl || exit 1; \
+	done
+
 # Hand-off views of the routed block
 # The views are written again on every call, into an emptied folder, and read back.
 VIEWS_DIR = build/views
@@ -173,7 +181,7 @@ antenna-final: final
 	openroad -python -no_init -exit scripts/antenna_strict.py --gds $(FLOW_BUILD)/final/vts.gds \
 	  --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/antenna_final --threads $(CHECK_THREADS)
 
-final-checks: scan-final latency-final power-final floorplan-final antenna-final clock-report gating-check reset-check views
+final-checks: scan-final latency-final power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check views
 
 # Sign-off
 # The block is rebuilt to GDS, then the sign-off command and the project's checks run on it side by side. The checks' log is printed when both have ended. Every check runs even when one fails, and the target fails if any did.

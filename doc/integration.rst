@@ -236,6 +236,29 @@ input and opens every clock gate through its test input, and hold ``test_mode`` 
 bypasses both reset synchronisers. Hold ``rst_n`` and ``axi_rst_n`` high while you shift. Each
 scan port has 4.0 ns of the shift period outside the block, against its own chain's clock.
 
+Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode and does not time their
+changes. ``make test-control-window`` times them as inputs that change at a rising clock edge at
+the block's pin, at the functional periods. In run r09 the change window was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner (ns after the edge)
+     - Fast corner (ns after the edge)
+   * - ``clk``
+     - 1.632 to 5.969
+     - 0.845 to 6.802
+   * - ``axi_clk``
+     - 0.167 to 12.815
+     - 0.109 to 13.902
+
+Change both ports between 1.8 ns and 5.8 ns after a rising edge of ``clk`` at the block's pin,
+and no sooner than 0.3 ns after a rising edge of ``axi_clk``. A change in the first 1.6 ns after a
+``clk`` edge reaches scan enable and reset pins before the clock tree has delivered that edge.
+The figures come from the flow's nominal extraction, without sign-off's 12% wire scaling, which
+the rounded limits allow for.
+
 The SRAM macros are not on the chains. The wrapper ties every BIST input of each macro low
 (``A_BIST_*`` and ``B_BIST_*``, enables, clocks, address, data and masks), sets ``A_DLY`` and
 ``B_DLY`` to 1 and the bit masks to all ones. The macros therefore have no test access from the

@@ -242,4 +242,26 @@ on 4 threads:
        and fast; shift setup +1.210 ns at slow; models' clock to output at most 4.106 and
        1.704 ns
 
-Not run or open: the outline's aspect ratio stays listed in ``signoff/pending``.
+Test control window
+-------------------
+
+Sign-off holds ``scan_en`` and ``test_mode`` by case analysis, and the flow times no hold from
+them, so no run had timed their changes. ``make test-control-window``, added after this run and run
+on its final database, times both ports as inputs that change at a rising clock edge at the pin,
+one clock at a time, on the flow's nominal extraction::
+
+    PASS clk at the slow corner: scan_en and test_mode may change from 1.632 to 5.969 ns after a rising edge at the pin, period 7.520 ns
+    PASS axi_clk at the slow corner: scan_en and test_mode may change from 0.167 to 12.815 ns after a rising edge at the pin, period 15.040 ns
+    PASS clk at the fast corner: scan_en and test_mode may change from 0.845 to 6.802 ns after a rising edge at the pin, period 7.520 ns
+    PASS axi_clk at the fast corner: scan_en and test_mode may change from 0.109 to 13.902 ns after a rising edge at the pin, period 15.040 ns
+
+The earliest change is set by hold into scan enable pins (``scan_en``) and reset pins through the
+reset bypass (``test_mode``), which the clock arrives at up to 1.6 ns after the pin's edge. The
+integration notes turn these figures into limits for the chip. With the ``clk`` period set to
+1.5 ns in a copy of the functional constraints, the script failed as it should::
+
+    FAIL clk at the slow corner: scan_en and test_mode may change from 1.632 to -0.051 ns after a rising edge at the pin, period 1.500 ns
+    Error: test_control_window.tcl, 74 test control window: no time in the period where both ports may change
+
+Not run or open: the outline's aspect ratio stays listed in ``signoff/pending``. ``make signoff``
+did not run the test control window, which came after it.

@@ -69,7 +69,8 @@ Closed:
   and the hand-off views with their read-back (`make views`).
 - The project's own checks on the routed block: scan shift through all nine chains, four-state
   reset, latency, clock-gating share, power with its activity, floorplan with the read-capture
-  distance, the strict antenna reading and the clock report at three corners.
+  distance, the strict antenna reading and the clock report at three corners. The test control
+  window was added after run r09 and run on its database by hand.
 
 Open:
 - The outline's aspect ratio, which can't meet 1.6:1 with one row of eight banks at 52% (plan,
@@ -78,8 +79,10 @@ Open:
   50 um of wire from their SRAM pin (worst 543 um), and the strict antenna reading finds two nets
   into bank 0's SRAM at cumulative ratios of 231.8 and 261.4 against 200 on its GDS. Run r09 has
   neither miss.
-- The flow times no hold from `scan_en` and `test_mode`, which sign-off holds constant in both
-  modes. Their transitions between test phases are not timed by the flow or by sign-off.
+- Sign-off holds `scan_en` and `test_mode` constant in both modes and does not time their
+  changes, and the flow times no hold from them. `make test-control-window` times them on the
+  final database instead: in run r09 they may change from 1.632 to 5.969 ns after a rising edge of
+  `clk` at the pin at the slow corner, and the integration notes give the limits for the chip.
 - Mutant 14 (a register interface synchroniser that is never reset) survives without a test
   (plan, Verification).
 
@@ -103,6 +106,7 @@ checks on the routed block and `make views`. It runs outside CI. In run r09 the 
 | `make flow-ci` | Flow through placement, early sign-off, floorplan check |
 | `make gating-check`, `reset-check`, `latency-check`, `scan-check`, `power-check` | The project's own checks in CI |
 | `make scan-final`, `latency-final`, `power-final`, `floorplan-final`, `clock-report` | The same checks, and the clock report at three corners, on the routed block |
+| `make test-control-window` | The time after a clock edge in which `scan_en` and `test_mode` may change, at slow and fast, on the routed block |
 | `make antenna-final` | The kit's antenna rules on the final GDS, with a diode or junction counted only where it joins the net |
 | `make views` | Hand-off views of the routed block in `build/views/`, with their timing reports and read-back |
 | `make ci` | The test command |
