@@ -39,6 +39,14 @@ of the interface specification (Ports). The pins are on Metal2 at a 1.92 um pitc
 resets, the AXI4-Lite channels and the scan ports sit on the west edge on Metal3 at a 1.68 um
 pitch, from north to south. Connect each pin at its own layer from outside the die edge.
 
+Each signal pin of the abstract carries the antenna values of what it reaches inside the block:
+the gate area of the cell inputs on its net (``ANTENNAGATEAREA``), the diffusion area of its
+driver and diodes (``ANTENNADIFFAREA``) and the routed metal area on each layer
+(``ANTENNAPARTIALMETALAREA``). A chip-level antenna check needs them to see the block's gates
+behind a pin. In run r09 each connected input drives one cell, a hold delay cell (311 inputs) or
+a buffer (32), with a gate area of at most 1.45 um2 (``clk``), and the 12 unread inputs reach
+none.
+
 .. include:: pin_table.rst
    :start-after: .. begin signal pins
    :end-before: .. end signal pins
@@ -278,7 +286,8 @@ Views
    * - ``vts.gds``
      - Layout
    * - ``vts.lef``
-     - Abstract LEF: outline, pins and obstructions
+     - Abstract LEF: outline, pins with their antenna gate, diffusion and metal areas, and
+       obstructions
    * - ``vts_func_slow.lib``, ``vts_func_fast.lib``
      - Liberty timing models in functional mode at the slow (1.08 V, 125 C) and fast (1.32 V,
        -40 C) corners

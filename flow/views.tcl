@@ -86,6 +86,22 @@ puts "views: copied $gds"
 # Write the abstract and the netlists
 run_session layout openroad $session_dir/layout.tcl [list VIEWS_DB $database VIEWS_DIR $views_dir]
 
+# Add the antenna values to the abstract
+set log $views_dir/logs/antenna_lef.log
+puts [format "views: %-18s running, log in %s" antenna_lef $log]
+set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+if {[catch {exec openroad -python -no_init $session_dir/antenna_lef.py --odb $database --lef $views_dir/vts.lef \
+    --tech-lef $tech_lef >& $log}]} {
+  error "views: antenna_lef failed, log in $log"
+}
+set handle [open $log]
+set text [read $handle]
+close $handle
+if {![regexp -line {^ANTENNA LEF PASS: .*$} $text line]} {
+  error "views: antenna_lef gave no verdict, log in $log"
+}
+puts "views: $line"
+
 # Extract the parasitics
 run_session extract openroad $session_dir/extract.tcl [list VIEWS_DB $database VIEWS_DIR $views_dir]
 

@@ -263,5 +263,22 @@ integration notes turn these figures into limits for the chip. With the ``clk`` 
     FAIL clk at the slow corner: scan_en and test_mode may change from 1.632 to -0.051 ns after a rising edge at the pin, period 1.500 ns
     Error: test_control_window.tcl, 74 test control window: no time in the period where both ports may change
 
+Antenna values in the abstract
+------------------------------
+
+``write_abstract_lef`` gives the block's pins no antenna values. ``make views`` now writes each
+signal pin's gate, diffusion and routed metal areas from the final database into ``vts.lef``,
+reads the abstract back with OpenDB's LEF reader and compares. The gate and diffusion areas are
+compared as OpenDB reads them; OpenDB gives no access to a pin's partial metal area, so those are
+compared from the text. Run on this run's database after ``make signoff``::
+
+    antenna: 502 signal pins, 490 with gate or diffusion area
+    antenna: largest gate area 1.4508 um2 at clk
+    ANTENNA LEF PASS: 502 signal pins read back with their values
+
+On the abstract that ``make signoff`` had written, without the values, the comparison failed::
+
+    SystemExit: ANTENNA LEF FAIL: 1431 differences
+
 Not run or open: the outline's aspect ratio stays listed in ``signoff/pending``. ``make signoff``
-did not run the test control window, which came after it.
+did not run the test control window or the antenna values of the abstract, which came after it.

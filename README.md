@@ -70,7 +70,8 @@ Closed:
 - The project's own checks on the routed block: scan shift through all nine chains, four-state
   reset, latency, clock-gating share, power with its activity, floorplan with the read-capture
   distance, the strict antenna reading and the clock report at three corners. The test control
-  window was added after run r09 and run on its database by hand.
+  window and the antenna values of the abstract LEF were added after run r09, and run on its
+  database with `make test-control-window` and `make views`.
 
 Open:
 - The outline's aspect ratio, which can't meet 1.6:1 with one row of eight banks at 52% (plan,
