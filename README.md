@@ -15,11 +15,12 @@ One requirement is not met, and sign-off does not judge it: the outline is 5.68:
 1.6:1 (see the plan, Floorplan).
 
 The release run (`signoff run signoff/vts.toml --release`) on run r09's build also gave
-`SIGNOFF PASS`; release 1.1 is the commit tagged `v1.1`. Release 1.0, the commit tagged `v1.0`,
-is the earlier sign-off (run r07, commit 0b2c9ab). Run r09 differs from it in four ways: each read-capture register sits under the SRAM pin that feeds it,
-each lerp unit keeps its own weight register, a diode stands beside each SRAM input that logic
-drives, and global-route estimates give Metal5 the capacitance that extraction gives it
-(runs/r08_capture_placement.rst, runs/r09_metal5_estimate.rst).
+`SIGNOFF PASS`. Release 1.1 is commit 7782bfd, tagged `v1.1`. Release 1.0, tagged `v1.0`, is the
+earlier sign-off (run r07, commit 0b2c9ab). Run r09 differs from it in four ways: each
+read-capture register sits under the SRAM pin that feeds it, each lerp unit keeps its own weight
+register, a diode stands beside each SRAM input that logic drives, and global-route estimates
+give Metal5 the capacitance that extraction gives it (runs/r08_capture_placement.rst,
+runs/r09_metal5_estimate.rst).
 
 The RTL was frozen at commit dd7cd69 with the outline: core 3499.68 x 616.14 um, die
 3519.84 x 638.82 um, aspect ratio 5.68:1. Two changes followed (see the plan, RTL freeze): the
