@@ -420,6 +420,16 @@ the older of the two.
 The fill queue holds two beats and serves them in order, so a beat for one
 buffer can wait behind a beat for the other.
 
+A waiting beat leaves the queue a fixed time after the last read of the older
+descriptors on its buffer. You can see this at the ports while the queue is
+full and ``fill_ready`` is low. The waiting beat is then the older of the two
+beats in the queue, and its older descriptors are those on its buffer that
+transferred before it or in the same cycle. ``fill_ready`` rises again exactly
+11 cycles before the cycle in which the last sample of those descriptors
+transfers on the sample port, provided that ``sample_ready`` was high in each
+of the 40 cycles up to and including that transfer. Backpressure can only
+delay the sample, so ``fill_ready`` always rises at least 11 cycles before it.
+
 Reset
 -----
 
@@ -442,6 +452,16 @@ after a core reset is applied to the reset configuration.
 A register interface reset alone leaves the core running and its
 configuration intact. A write that it interrupts is applied whole or not at
 all. After the reset ends, the first access is served normally.
+
+The register interface restarts its handshake with the core before it serves
+an access. Count the rising edges of ``axi_clk`` after ``axi_rst_n`` rises,
+where an edge at the same instant as the rise counts as edge 1. In functional
+operation no access transfers on the address or data channels before edge 6,
+because the reset synchroniser takes two edges and the restart another three.
+With ``test_mode`` high the synchroniser is bypassed, and no access transfers
+before edge 4, even for a reset pulse that falls between two edges. The only
+exception is an access that completes with SLVERR because the core is in reset
+or recovering from it.
 
 After either reset ends, the block accepts a transfer on the ports of that
 domain in the first cycle in which it shows ready. You can read

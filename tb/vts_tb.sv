@@ -167,6 +167,32 @@ module vts_tb;
   longint last_ray_cycle [2] = '{-10, -10};
   longint last_fill_cycle [2] = '{-10, -10};
 
+  // Descriptors by buffer, and fill_ready rises still to be judged
+  localparam int FILL_RELEASE_LEAD = 11;
+  localparam int FILL_RELEASE_READY_RUN = 40;
+
+  typedef struct {
+    int tag;
+    longint accept_cycle;
+    longint last_cycle;
+    int ready_run;
+  } descriptor_record_t;
+
+  typedef struct {
+    int buffer;
+    longint beat_cycle;
+    longint rise_cycle;
+  } fill_release_t;
+
+  descriptor_record_t descriptor_records [2][$];
+  fill_release_t fill_releases [$];
+  longint fill_beat_cycles [2] = '{-1, -1};
+  int fill_beat_buffers [2] = '{0, 0};
+  bit fill_ready_before = 1'b0;
+  int sample_ready_run = 0;
+  int fill_release_exact = 0;
+  int unsigned fill_reset_mark = 0;
+
   // Reference samples from a vector file
   logic [93:0] file_samples [4096][$];
   bit vectors_mode = 1'b0;
@@ -220,6 +246,7 @@ module vts_tb;
       if (core_reset_settled && (ray_ready || fill_ready || sample_valid))
         report_error("ray_ready, fill_ready or sample_valid high during a core reset");
       sample_held = 1'b0;
+      clear_fill_release();
       return;
     end
 
@@ -275,6 +302,110 @@ module vts_tb;
       if (vectors_mode)
         compare_with_file(tag, expected);
     end
+
+    monitor_fill_release(ray_fire, fill_fire);
+  endfunction
+
+  // Forget the fill queue and the descriptors that a core reset dropped
+  function automatic void clear_fill_release();
+    descriptor_records[0].delete();
+    descriptor_records[1].delete();
+    fill_releases.delete();
+    fill_beat_cycles = '{-1, -1};
+    fill_ready_before = 1'b0;
+    sample_ready_run = 0;
+  endfunction
+
+  // Judge when a held fill beat leaves the full fill queue
+  // fill_ready falls only while the queue head waits, so its rise marks the release of the older of the last two beats.
+  function automatic void monitor_fill_release(bit ray_fire, bit fill_fire);
+    int fill_buffer = int'(fill_data[128]);
+
+    // Start again after a core reset, which can fall between two edges
+    if (fill_reset_mark != core_reset_count) begin
+      clear_fill_release();
+      fill_reset_mark = core_reset_count;
+    end
+
+    // Record descriptors
+    if (ray_fire) begin
+      descriptor_record_t record;
+      record.tag = int'(ray_data[11:0]);
+      record.accept_cycle = cycle;
+      record.last_cycle = -1;
+      record.ready_run = 0;
+      descriptor_records[int'(ray_data[143])].push_back(record);
+    end
+
+    // Note a rise of fill_ready after the queue was full, before a beat of this cycle enters it
+    if (fill_ready && !fill_ready_before && fill_beat_cycles[0] >= 0) begin
+      fill_release_t release_item;
+      release_item.buffer = fill_beat_buffers[0];
+      release_item.beat_cycle = fill_beat_cycles[0];
+      release_item.rise_cycle = cycle;
+      fill_releases.push_back(release_item);
+    end
+    fill_ready_before = fill_ready;
+
+    // Keep the last two beats
+    if (fill_fire) begin
+      fill_beat_cycles[0] = fill_beat_cycles[1];
+      fill_beat_buffers[0] = fill_beat_buffers[1];
+      fill_beat_cycles[1] = cycle;
+      fill_beat_buffers[1] = fill_buffer;
+    end
+
+    // Close a descriptor on its last sample
+    sample_ready_run = sample_ready ? sample_ready_run + 1 : 0;
+    if (sample_valid && sample_ready && sample_data[93]) begin
+      int tag = int'(sample_data[84:73]);
+      for (int b = 0; b < 2; b++)
+        foreach (descriptor_records[b][i])
+          if (descriptor_records[b][i].tag == tag && descriptor_records[b][i].last_cycle < 0) begin
+            descriptor_records[b][i].last_cycle = cycle;
+            descriptor_records[b][i].ready_run = sample_ready_run;
+          end
+    end
+
+    // Drop descriptors that ended long ago
+    for (int b = 0; b < 2; b++)
+      while (descriptor_records[b].size() > 0 && descriptor_records[b][0].last_cycle >= 0
+             && descriptor_records[b][0].last_cycle < cycle - 1000)
+        void'(descriptor_records[b].pop_front());
+
+    // Judge each rise once every older descriptor on its buffer has given its last sample
+    for (int r = fill_releases.size() - 1; r >= 0; r--) begin
+      fill_release_t item = fill_releases[r];
+      longint last_cycle = -1;
+      int ready_run = 0;
+      bit open = 1'b0;
+      foreach (descriptor_records[item.buffer][i]) begin
+        descriptor_record_t record = descriptor_records[item.buffer][i];
+        if (record.accept_cycle > item.beat_cycle)
+          continue;
+        if (record.last_cycle < 0)
+          open = 1'b1;
+        else if (record.last_cycle > last_cycle) begin
+          last_cycle = record.last_cycle;
+          ready_run = record.ready_run;
+        end
+      end
+      if (open)
+        continue;
+      fill_releases.delete(r);
+      if (trace)
+        $display("[%0t] fill_ready rose in cycle %0d, last older sample in cycle %0d, sample_ready high for %0d cycles",
+                 $time, item.rise_cycle, last_cycle, ready_run);
+      if (item.rise_cycle > last_cycle - FILL_RELEASE_LEAD)
+        report_error($sformatf("fill_ready rose in cycle %0d, later than %0d cycles before the last older sample on buffer %0d (cycle %0d)",
+                               item.rise_cycle, FILL_RELEASE_LEAD, item.buffer, last_cycle));
+      else if (ready_run >= FILL_RELEASE_READY_RUN) begin
+        fill_release_exact++;
+        if (item.rise_cycle != last_cycle - FILL_RELEASE_LEAD)
+          report_error($sformatf("fill_ready rose in cycle %0d, expected %0d cycles before the last older sample on buffer %0d (cycle %0d)",
+                                 item.rise_cycle, FILL_RELEASE_LEAD, item.buffer, last_cycle));
+      end
+    end
   endfunction
 
   function automatic void compare_with_file(int tag, expected_sample_t expected);
@@ -317,7 +448,47 @@ module vts_tb;
     r_count = 0;
   end
 
+  // Count axi_clk edges from the release of a register interface reset
+  // A release in the time step of a rising edge counts that edge, so an early transfer is never missed.
+  int restart_edges = 1000;
+  bit restart_test_mode = 1'b0;
+  bit early_write = 1'b0;
+  bit early_read = 1'b0;
+  realtime axi_edge_time = -1.0;
+
+  always @(posedge axi_rst_n_pin) begin
+    restart_edges = $realtime == axi_edge_time ? 1 : 0;
+    restart_test_mode = test_mode_pin;
+  end
+
+  // Allow a transfer before the restart ends only when it is answered with SLVERR
+  function automatic void monitor_restart();
+    int first_edge = restart_test_mode ? RESTART_EDGES_TEST : RESTART_EDGES;
+    bit write_fire = (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready);
+    bit read_fire = axi_arvalid && axi_arready;
+    if (restart_edges < 1000)
+      restart_edges++;
+    if ((write_fire || read_fire) && restart_edges < first_edge) begin
+      early_write = early_write | write_fire;
+      early_read = early_read | read_fire;
+    end
+    if (axi_bvalid && axi_bready && early_write) begin
+      if (axi_bresp == RESPONSE_OKAY)
+        report_error($sformatf("write transferred before edge %0d after a register interface reset answered OKAY", first_edge));
+      early_write = 1'b0;
+    end
+    if (axi_rvalid && axi_rready && early_read) begin
+      if (axi_rresp == RESPONSE_OKAY)
+        report_error($sformatf("read transferred before edge %0d after a register interface reset answered OKAY", first_edge));
+      early_read = 1'b0;
+    end
+    if (trace && restart_edges < 20 && (write_fire || read_fire))
+      $display("[%0t] access transferred at edge %0d after a register interface reset (%s)", $time, restart_edges,
+               restart_test_mode ? "in test mode" : "in functional operation");
+  endfunction
+
   always @(posedge axi_clk) begin
+    axi_edge_time = $realtime;
     if (trace && (axi_awvalid || axi_wvalid || axi_arvalid || axi_bvalid || axi_rvalid))
       $display("[%0t] axi: aw %b%b %h w %b%b %h %h b %b%b %0d ar %b%b %h r %b%b %h %0d", $time,
                axi_awvalid, axi_awready, axi_awaddr, axi_wvalid, axi_wready, axi_wdata, axi_wstrb,
@@ -332,7 +503,10 @@ module vts_tb;
         b_count = 0;
         ar_count = 0;
         r_count = 0;
+        early_write = 1'b0;
+        early_read = 1'b0;
       end else begin
+        monitor_restart();
         if (axi_awvalid && axi_awready)
           aw_count++;
         if (axi_wvalid && axi_wready)
@@ -1111,6 +1285,7 @@ module vts_tb;
       wait_cycles(60);
       if (ray_queue.size() == 0 && !ray_valid)
         report_error("every descriptor accepted with the sample port stalled");
+      expect_register(STATUS, 1);
       queue_brick(0, 0);
       queue_ray(ray_in_block(0, 0, 0, 0));
       queue_ray(ray_in_block(0, 1, 0, 0));
@@ -1163,6 +1338,9 @@ module vts_tb;
                          same_cycle_cases, fill_then_ray_cases, ray_then_fill_cases, fill_ray_fill_cases));
       if (same_cycle_cases == 0 || fill_then_ray_cases == 0 || ray_then_fill_cases == 0 || fill_ray_fill_cases == 0)
         report_error("an ordering case did not occur at the ports");
+      progress($sformatf("%0d releases of a full fill queue timed against the last older sample", fill_release_exact));
+      if (fill_release_exact == 0)
+        report_error("no release of a full fill queue was timed");
     endtask
 
     // Configuration registers and slot activation

@@ -22,6 +22,10 @@ package vts_tb_pkg;
 
   localparam int POSITION_MAX = 32'h000F_FFFF;
 
+  // First axi_clk edge after the release of axi_rst_n at which an access can transfer with OKAY
+  localparam int RESTART_EDGES = 6;
+  localparam int RESTART_EDGES_TEST = 4;
+
   typedef struct {
     logic [93:0] data;
     bit known;
