@@ -157,8 +157,13 @@ latency-check:
 power-check: place
 	python3 scripts/power.py --odb $(FLOW_BUILD)/place/vts.odb --out build/checks/power_place --threads 3
 
+# Register handshake crossings under assertions, on the RTL
+.PHONY: crossing-check
+crossing-check:
+	python3 scripts/crossing_assertions.py --out build/checks/crossing --threads 3
+
 # Continuous integration
-ci: model-test function flow-ci gating-check reset-check latency-check scan-check
+ci: model-test function flow-ci gating-check reset-check latency-check scan-check crossing-check
 
 # Checks on the routed block
 .PHONY: signoff final-checks scan-final latency-final power-final floorplan-final antenna-final
@@ -181,7 +186,18 @@ antenna-final: final
 	openroad -python -no_init -exit scripts/antenna_strict.py --gds $(FLOW_BUILD)/final/vts.gds \
 	  --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/antenna_final --threads $(CHECK_THREADS)
 
-final-checks: scan-final latency-final power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check views
+# Timing exceptions by endpoint group
+.PHONY: exception-table exception-check
+exception-table: final
+	python3 scripts/exception_table.py --odb $(FLOW_BUILD)/final/vts.odb --out doc/exception_table.rst
+
+# The committed table must match the routed block
+exception-check: final
+	python3 scripts/exception_table.py --odb $(FLOW_BUILD)/final/vts.odb \
+	  --out build/checks/exception_table/exception_table.rst --work build/checks/exception_table
+	diff -u doc/exception_table.rst build/checks/exception_table/exception_table.rst
+
+final-checks: scan-final latency-final power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check views exception-check
 
 # Sign-off
 # The block is rebuilt to GDS, then the sign-off command and the project's checks run on it side by side. The checks' log is printed when both have ended. Every check runs even when one fails, and the target fails if any did.

@@ -431,6 +431,147 @@ Timing budget
 * The output queue needs 9 entries: from the issue decision to a freed credit the loop is 17
   cycles, which holds 9 samples at one issue every two cycles.
 
+Timing exceptions
+-----------------
+
+The block has one data crossing, the register access handshake, and two asynchronous resets.
+Every path across them keeps a bound of one core period (``set_max_delay 7.52
+-ignore_clock_latency``) and loses only its hold check (``set_false_path -hold``). In each
+sign-off mode the two test controls are held constant by case analysis. The flow reads one more
+file, ``flow/constraints/test_control.sdc``, which leaves the test controls free for repair but
+drops their hold paths. Sign-off does not read that file.
+
+The table below is generated from the routed database by ``scripts/exception_table.py``. It
+traces each exception in the timer under the constraint files of each mode and lists the timing
+checks that it reaches, grouped by register. Run it again after any change to the constraints or
+the layout:
+
+.. code-block:: sh
+
+   python3 scripts/exception_table.py --odb build/flow/final/vts.odb --out doc/exception_table.rst
+
+.. include:: exception_table.rst
+   :start-after: .. begin exceptions
+   :end-before: .. end exceptions
+
+.. include:: exception_table.rst
+   :start-after: .. begin totals
+   :end-before: .. end totals
+
+Sign-off counts the same way. Its 14 exceptions are counted once each by file and line over both
+modes: the ten in ``interface.sdc`` and the two case analyses of each mode. Its 2,262 excepted
+endpoints add up each exception's endpoints in each mode, 296 in ``func`` and 1,966 in ``shift``
+on run r09's database. A case analysis excepts no endpoint. Because each bound and its hold false
+path reach the same checks, every endpoint is counted at least twice, and the distinct endpoints
+are 148 in ``func`` and 983 in ``shift``.
+
+Why each group is safe
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Group
+     - Lines
+     - Reason
+   * - ``u_core_reset``, ``u_axi_reset``, ``u_ready_reset`` (``RESET_B``)
+     - ``interface.sdc`` 60, 62
+     - Each reset asserts at once and releases through a synchroniser. At the release edge the
+       first stage loads a constant 1 and the second stage loads the first stage's 0, so a
+       release close to the edge can only delay the release by one cycle. The bound keeps the
+       reset net within one core period.
+   * - ``sg13g2_mux2_1`` and ``sg13g2_nand2_1`` inputs (``func`` only)
+     - ``interface.sdc`` 60, 62
+     - These are the ``test_mode`` bypass gates of the synchronisers, where ``test_mode = 0``
+       stops the path. They hold no state.
+   * - Every other reset pin (``shift`` and the flow)
+     - ``interface.sdc`` 60, 62
+     - In shift mode ``test_mode`` bypasses the synchronisers, and the tester holds both resets
+       inactive while it shifts, so no reset edge meets a shift edge. The flow has no case
+       analysis and bounds the same paths, so placement and repair treat the bypassed reset net
+       as in shift mode.
+   * - ``u_request_sync``, ``u_low_acknowledge_sync``, ``u_port.u_ready_sync``,
+       ``u_port.u_acknowledge_sync`` (first stages)
+     - ``interface.sdc`` 69, 71, 83, 85
+     - Two-flop synchronisers of single bits, so a metastable first stage settles before the
+       second stage loads it, and no two bits can be seen out of step. The bound keeps the
+       handshake's latency to a known number of cycles.
+   * - ``read_data``, ``size_x`` to ``size_z``, ``origin_x`` to ``origin_z``, ``face`` (``D``)
+     - ``interface.sdc`` 74, 76
+     - These registers sit behind clock gates that open only in the cycle of an access, which
+       needs the synchronised request. The hold registers are loaded at least one ``axi_clk``
+       period (15.04 ns) before the request rises, their paths are bounded to 7.52 ns, and they
+       do not change until the acknowledge has fallen, so the data is settled before the request
+       even leaves the register port.
+   * - ``u_read_data_gate``, ``g_staging_gate[*]``, ``g_slot[*].u_committed_gate`` (``GATE``),
+       ``slot_committed`` (``D``)
+     - ``interface.sdc`` 74, 76
+     - Each enable, and the set term of the commit flag, is the access term ANDed with a decode
+       of the hold registers. While no access is possible the access term holds them at 0, so a
+       hold register that changes then cannot glitch an enable or set the flag.
+   * - ``u_port.axi_rdata`` (``D``)
+     - ``interface.sdc`` 88, 90
+     - ``read_data`` is loaded in the access cycle, in the edge in which the acknowledge rises,
+       and stays unchanged while the acknowledge is high. Its paths are bounded to 7.52 ns, while
+       the port loads ``axi_rdata`` at least two ``axi_clk`` periods later, after seeing the
+       acknowledge through two flops. The port drops its request in that edge, so the
+       acknowledge is still high. Bits 12 to 15 and 28 to 31 read as 0 and have no register.
+   * - Scan flop ``SCE`` and every reset pin (flow only)
+     - ``test_control.sdc`` 12
+     - ``scan_en`` and ``test_mode`` change only between test phases, with at least a shift
+       period to settle. Sign-off holds them by case analysis, and
+       ``scripts/test_control_window.tcl`` times the part of the period in which they may change
+       on the routed block.
+   * - Case analyses
+     - ``func_case.sdc`` 4, 7, ``shift.sdc`` 11, 14
+     - They define the two modes and except no path.
+
+The decode argument for the enables was checked in a timer session on run r09's database, with a
+constant on ``request_sync``, ``acknowledge`` or ``ready`` in turn. Each time all nine enables
+were constant at 0, and no path from a hold register reached ``slot_committed``. That session is
+not a committed check.
+
+Crossing assertions
+~~~~~~~~~~~~~~~~~~~
+
+The exceptions on lines 74, 76, 88 and 90 of ``interface.sdc`` rely on the hold registers and
+the read data being stable while the other domain may load them. ``tb/crossing_assertions.sv``
+states this as assertions bound into ``register_file``, outside the testbench that sign-off
+runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Assertion
+     - Clock
+     - Holds that
+   * - ``hold_write_before_request``, ``hold_word_before_request``,
+       ``hold_data_before_request``, ``hold_strobe_before_request``
+     - ``axi_clk``
+     - the hold register changes only while the request is low before and after the edge
+   * - ``hold_stable_for_core``
+     - ``clk``
+     - no hold register changes while the synchronised request or the acknowledge is high, in
+       the cycle of the change or the one before
+   * - ``read_data_stable``
+     - ``clk``
+     - ``read_data`` changes only at an edge before which the acknowledge was low
+   * - ``read_data_taken_stable``
+     - ``axi_clk``
+     - the port's read data gate opens for core data only while the acknowledge is high and was
+       high at the edge before
+
+``scripts/crossing_assertions.py`` builds the testbench with the RTL and this file in Verilator
+with assertions on, and runs every testbench run. It passes when each run ends with
+``BENCH PASS``, no assertion fires, and the assertions have seen hold registers change, read data
+change and read data taken over all runs:
+
+.. code-block:: sh
+
+   python3 scripts/crossing_assertions.py --out build/checks/crossing
+
 Verification
 ------------
 
@@ -494,17 +635,18 @@ which can't compile the testbench package that the bench's model reads, and it n
 was never written to read as unknown. The bench's model fills those words with random values, which
 would hide an unknown that reaches a control output through the read data.
 
-Mutants. With seed 1 the bench catches 29 of 30 mutants over all modules and 20 of 20 in control
-logic, and with seed 2, 29 of 30 and 19 of 20. Three survivors are known and have no test:
-
-* Seed 1, number 14, and seed 2, number 16: a register interface synchroniser that is never
-  reset. The reset synchroniser holds the register interface in reset for at least two
-  ``axi_clk`` edges, which reloads those flops anyway. Only a test-mode reset pulse between two
-  edges shows a difference, and then the first access after the reset starts one or two cycles
-  earlier, with an interrupted write dropped, which the specification allows.
-* Seed 2, number 107: ``fill_ready`` low for one extra cycle when a held fill beat is released.
-  The release time depends on when the older descriptor's last read ends, which the ports don't
-  show, so a test would have to be tuned to the design's exact cycle count.
+Mutants. Before the checks below were added, seed 1 caught 29 of 30 mutants over all modules and
+20 of 20 in control logic, and seed 2 caught 28 of 30 and 19 of 20, on the bench of commit
+95c2993. The survivors were a register interface synchroniser that is
+never reset (seed 1 number 14, seed 2 number 16), a STATUS buffer flag inverted for one ray context
+(seed 2 number 30), and ``fill_ready`` low for one extra cycle when a held fill beat is released
+(seed 2 number 107). The interface specification now gives the first ``axi_clk`` edge at which an
+access can transfer after a register interface reset, and the cycle in which ``fill_ready`` rises
+again after a full fill queue, counted from the last older sample at the sample port. The bench
+checks both in every run, and the ``ordering`` run reads STATUS while every ray context holds a
+descriptor for buffer 0. Each new check catches its survivor: numbers 14 and 16 fail ``axi_reset``,
+and numbers 30 and 107 fail ``ordering``. With these checks both seeds catch 30 of 30 and 20 of 20,
+and no survivor remains (runs/r10_release_1_2.rst).
 
 RTL freeze
 ----------
