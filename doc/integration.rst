@@ -242,7 +242,8 @@ chain mixes clocks or ends on a synchroniser's first stage.
 To shift, run both clocks at 20 ns (50 MHz), hold ``scan_en`` high, which selects each flop's scan
 input and opens every clock gate through its test input, and hold ``test_mode`` high, which
 bypasses both reset synchronisers. Hold ``rst_n`` and ``axi_rst_n`` high while you shift. Each
-scan port has 4.0 ns of the shift period outside the block, against its own chain's clock.
+scan port has 4.0 ns of the shift period outside the block, against its own chain's clock. Time
+scan shift at chip level with the ``shift`` Liberty models (Views, Timing models).
 
 Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode and does not time their
 changes. ``make test-control-window`` times them as inputs that change at a rising clock edge at
@@ -276,7 +277,8 @@ chains.
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/views/`` from the routed database.
+``make views`` writes the hand-off views to ``build/views/`` from the routed database and reads
+them back.
 
 .. list-table::
    :header-rows: 1
@@ -284,21 +286,100 @@ Views
    * - File
      - Contents
    * - ``vts.gds``
-     - Layout
+     - Layout, a checked copy of the GDS that sign-off's DRC and LVS read
    * - ``vts.lef``
      - Abstract LEF: outline, pins with their antenna gate, diffusion and metal areas, and
        obstructions
    * - ``vts_func_slow.lib``, ``vts_func_fast.lib``
      - Liberty timing models in functional mode at the slow (1.08 V, 125 C) and fast (1.32 V,
        -40 C) corners
+   * - ``vts_shift_slow.lib``, ``vts_shift_fast.lib``
+     - Liberty timing models in scan shift mode at the same corners
    * - ``vts.v``, ``vts_pg.v``
      - Final netlist, without and with supply connections
    * - ``vts_slow.spef``, ``vts_fast.spef``
      - Extracted parasitics for the slow and fast corners
    * - ``vts_func.sdc``, ``vts_shift.sdc``
-     - Constraints of the functional and scan shift modes
+     - Constraints of the functional and scan shift modes, each in one file that sources no other
    * - ``reports/timing_MODE_CORNER.rpt``, ``reports/clock_MODE_CORNER.rpt``
      - Timing and clock reports in each mode at each corner
+   * - ``readback.txt``
+     - Summary of the layout check and the read-back
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty model is written from the netlist, the corner's SPEF and its mode's constraints,
+in an OpenROAD session that loads the Liberty of that corner alone. With both corners loaded,
+the fast model would carry the slow corner's clock-to-output and hide hold misses at chip level.
+The constraints for the models leave out ``set_driving_cell``, which ``write_timing_model`` would
+otherwise add to every arc.
+
+A model holds its mode's case analysis. Use the ``func`` models for functional timing, with
+``scan_en`` and ``test_mode`` low. Use the ``shift`` models to close scan shift at chip level, with
+both clocks at 20 ns and ``scan_en`` and ``test_mode`` high. In neither model do ``scan_en`` and
+``test_mode`` have a timing arc, so their changes are timed as described under Scan test. The
+longest clock-to-output delay of each model, read back in OpenSTA, was (run r09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Slow corner
+     - Fast corner
+   * - ``func``
+     - 4.106 ns at ``scan_out[4]``
+     - 1.704 ns at ``scan_out[4]``
+   * - ``shift``
+     - 4.106 ns at ``scan_out[4]``
+     - 1.704 ns at ``scan_out[4]``
+
+Every output comes from a register through a buffer, on the same clock tree in both modes, so
+the two modes' models give the same clock-to-output. They differ only in the setup of the
+resets, which ``test_mode`` takes past the synchronisers: at the slow corner the ``shift`` model
+asks 3.10 ns more for ``rst_n`` to ``clk``, 1.00 ns more for ``axi_rst_n`` and 0.38 ns more for
+``rst_n`` to ``axi_clk``. Every other arc agrees within 1 ps.
+
+Layout check
+~~~~~~~~~~~~
+
+``vts.gds`` is copied from the file that sign-off's DRC and LVS read, the ``gds`` entry of the
+sign-off configuration's ``[files]`` table. ``make views`` fails unless the copy has the same
+SHA-256 checksum as that file and, read with KLayout, the same top cell, cell count, layers and
+bounding box, and unless the bounding box equals the database's die. ``readback.txt`` gives the
+checksum. In run r09 the layout had the top cell ``vts``, 239 cells and 34 layers, within
+3519.84 x 638.82 um.
+
+Read-back
+~~~~~~~~~
+
+The abstract and both netlists are read back into OpenROAD, where every port must be a pin of the
+abstract with its direction, and every supply pin of ``vts_pg.v`` must be on ``VDD`` or ``VSS``.
+Each model is read into OpenSTA inside a wrapper with the ports of ``vts.v``, where its longest
+clock-to-output is taken, and it must time exactly the data ports that the netlist times in that
+mode. The netlist is timed in OpenSTA with each mode's SDC and each corner's SPEF, and its worst
+and total slack must agree with the views' timing report of that mode and corner within 5 ps.
+The reports time the database with the project's constraint files, while the written SDC holds
+one reference register for all port budgets, so port paths can differ by a few picoseconds.
+
+Endpoint counts
+~~~~~~~~~~~~~~~
+
+The views' timing reports and sign-off count endpoints over different extents, and the two
+agree pin for pin. In run r09, sign-off's figure of 29,398 timed endpoints is the sum over both
+modes, at the slow corner, where it checks the constraints: 14,700 in ``func`` and 14,698 in
+``shift``. It counts every pin or port at which a timed check ends once, whether that is a setup
+check, a hold check or both. The 14,700 include 136 output ports and 288 SRAM inputs. Inputs are
+startpoints, and the outputs that are tied to a constant are not timed, so neither is counted.
+The two pins that ``func`` has more are the direct reset inputs of the reset bypass gates, where
+the resets' maximum delay ends because ``test_mode`` deselects them.
+
+A timing report of the views covers one mode at one corner and gives OpenSTA's endpoint count:
+15,164 in ``func`` and 15,165 in ``shift``, the same at both corners. Each holds the same pins
+as sign-off's figure for that mode, plus pins that OpenSTA lists as endpoints although no check
+ends there, so their slack is infinite: the inputs of the 336 antenna diodes and the 128 data
+outputs of the SRAMs' write ports (``A_DOUT``), which are left open. In ``shift`` there are three
+more, the synchronised reset inputs of the bypass gates, which ``test_mode`` deselects.
 
 Not signed off
 --------------

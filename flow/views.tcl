@@ -8,13 +8,27 @@ set clock_report [file join [file dirname [info script]] .. scripts clock_report
 set threads [ord::thread_count]
 set start_time [clock seconds]
 
-# Check the inputs
-# The GDS is the one that sign-off's DRC and LVS read, with the SRAM layouts merged.
-set gds [file rootname $database].gds
-foreach path [list $database $gds $config] {
+# Find the layout that sign-off reads
+# DRC and LVS read the GDS of the configuration's [files] table, in which $flow stands for the flow's build folder. The database's folder two levels up takes its place, and [files] odb must then name the database itself.
+foreach path [list $database $config] {
   if {![file isfile $path]} {
     error "missing input $path"
   }
+}
+set signoff_files [exec python3 -c {
+import sys
+import tomllib
+with open(sys.argv[1], "rb") as handle:
+    files = tomllib.load(handle).get("files", {})
+print(files.get("odb", ""), files.get("gds", ""))
+} $config]
+set flow_dir [file dirname [file dirname [file normalize $database]]]
+lassign [string map [list {$flow} $flow_dir] $signoff_files] signoff_odb gds
+if {$gds eq "" || [file normalize $signoff_odb] ne [file normalize $database]} {
+  error "views: $config names odb '$signoff_odb' and gds '$gds' under $flow_dir, not the database $database"
+}
+if {![file isfile $gds]} {
+  error "missing input $gds"
 }
 
 # Read the modes
@@ -84,7 +98,26 @@ file copy $gds $views_dir/vts.gds
 puts "views: copied $gds"
 
 # Write the abstract and the netlists
-run_session layout openroad $session_dir/layout.tcl [list VIEWS_DB $database VIEWS_DIR $views_dir]
+set log [run_session layout openroad $session_dir/layout.tcl [list VIEWS_DB $database VIEWS_DIR $views_dir]]
+if {![regexp -line {^Die of (\S+): (.*) um$} $log -> block_name die] || [llength $die] != 4} {
+  error "views: layout session gave no die area"
+}
+
+# Check the copied layout
+# The copy must equal the GDS that DRC and LVS read, by checksum and by top cell, cell count, layers and bounding box, and the bounding box must be the database's die.
+set log $views_dir/logs/gds_check.log
+puts [format "views: %-18s running, log in %s" gds_check $log]
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set failed [catch {exec $python $session_dir/gds_check.py --reference $gds --copy $views_dir/vts.gds \
+  --top $block_name --die {*}$die >& $log}]
+set handle [open $log]
+set text [read $handle]
+close $handle
+if {$failed || ![regexp -line {^GDS CHECK PASS: .*$} $text gds_line]} {
+  puts -nonewline $text
+  error "views: gds_check failed, log in $log"
+}
+puts "views: $gds_line"
 
 # Add the antenna values to the abstract
 set log $views_dir/logs/antenna_lef.log
@@ -111,27 +144,31 @@ foreach mode {func shift} {
     FLOW_SDC [dict get $modes $mode] VIEWS_SDC_OUTPUT $views_dir/vts_$mode.sdc]
 }
 
-# Drop the driving cells for the timing model
-# write_timing_model counts the clock port's driving cell into every arc, so the model is written from the functional constraints without set_driving_cell.
-set handle [open $views_dir/vts_func.sdc]
-set lines [split [read $handle] \n]
-close $handle
-set model_lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
-set model_sdc $views_dir/work/vts_func_model.sdc
-set handle [open $model_sdc w]
-puts -nonewline $handle [join $model_lines \n]
-close $handle
-if {[string first set_driving_cell [join $model_lines \n]] >= 0} {
-  error "views: $model_sdc still sets a driving cell"
+# Drop the driving cells for the timing models
+# write_timing_model counts the clock port's driving cell into every arc, so each model is written from its mode's constraints without set_driving_cell.
+foreach mode {func shift} {
+  set handle [open $views_dir/vts_$mode.sdc]
+  set lines [split [read $handle] \n]
+  close $handle
+  set model_lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+  set model_sdc $views_dir/work/vts_${mode}_model.sdc
+  set handle [open $model_sdc w]
+  puts -nonewline $handle [join $model_lines \n]
+  close $handle
+  if {[string first set_driving_cell [join $model_lines \n]] >= 0} {
+    error "views: $model_sdc still sets a driving cell"
+  }
+  puts "views: $model_sdc written without [expr {[llength $lines] - [llength $model_lines]}] set_driving_cell lines"
 }
-puts "views: $model_sdc written without [expr {[llength $lines] - [llength $model_lines]}] set_driving_cell lines"
 
-# Write the timing model at each corner
-# Each corner has a session of its own with only its Liberty loaded. With both corners loaded, the fast model would get the slow corner's clock-to-output.
-foreach corner {slow fast} {
-  run_session model_$corner openroad $session_dir/model.tcl [list VIEWS_NETLIST $views_dir/vts.v VIEWS_MODE func \
-    VIEWS_CORNER $corner VIEWS_SDC $model_sdc VIEWS_SPEF $views_dir/vts_$corner.spef \
-    VIEWS_LIBERTY $views_dir/vts_func_$corner.lib]
+# Write the timing model of each mode at each corner
+# Each model has a session of its own with only its corner's Liberty loaded. With both corners loaded, the fast model would get the slow corner's clock-to-output.
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    run_session model_${mode}_$corner openroad $session_dir/model.tcl [list VIEWS_NETLIST $views_dir/vts.v \
+      VIEWS_MODE $mode VIEWS_CORNER $corner VIEWS_SDC $views_dir/work/vts_${mode}_model.sdc \
+      VIEWS_SPEF $views_dir/vts_$corner.spef VIEWS_LIBERTY $views_dir/vts_${mode}_$corner.lib]
+  }
 }
 
 # Report timing and the clock tree of each mode at each corner
@@ -162,25 +199,31 @@ foreach mode {func shift} {
 # Read the views back
 set handle [open $views_dir/readback.txt w]
 puts $handle "Read-back of the views in $views_dir, from $database"
+puts $handle "Layout vts.gds: $gds_line"
 close $handle
 run_session readback openroad $session_dir/readback.tcl [list VIEWS_DIR $views_dir \
   VIEWS_NETLIST $views_dir/vts.v VIEWS_SUPPLIES 0]
 run_session readback_pg openroad $session_dir/readback.tcl [list VIEWS_DIR $views_dir \
   VIEWS_NETLIST $views_dir/vts_pg.v VIEWS_SUPPLIES 1]
 set clock_to_output [dict create]
-foreach corner {slow fast} {
-  set log [run_session readback_model_$corner sta $session_dir/readback_model.tcl [list VIEWS_DIR $views_dir \
-    VIEWS_CORNER $corner]]
-  if {![regexp {longest clock to output ([-0-9.]+) ns} $log -> delay]} {
-    error "views: no clock-to-output delay from the $corner model"
+foreach mode {func shift} {
+  foreach corner {slow fast} {
+    set log [run_session readback_model_${mode}_$corner sta $session_dir/readback_model.tcl [list VIEWS_DIR $views_dir \
+      VIEWS_MODE $mode VIEWS_CORNER $corner]]
+    if {![regexp {longest clock to output ([-0-9.]+) ns} $log -> delay]} {
+      error "views: no clock-to-output delay from the $mode model at $corner"
+    }
+    dict set clock_to_output $mode $corner $delay
   }
-  dict set clock_to_output $corner $delay
 }
 set readback_slack [dict create]
 foreach mode {func shift} {
   foreach corner {slow fast} {
-    set log [run_session readback_${mode}_$corner sta $session_dir/readback_sta.tcl [list VIEWS_DIR $views_dir \
-      VIEWS_MODE $mode VIEWS_CORNER $corner]]
+    set settings [list VIEWS_DIR $views_dir VIEWS_MODE $mode VIEWS_CORNER $corner]
+    if {$corner eq "slow"} {
+      lappend settings VIEWS_PORTS $views_dir/work/ports_netlist_$mode.txt
+    }
+    set log [run_session readback_${mode}_$corner sta $session_dir/readback_sta.tcl $settings]
     if {![regexp -line {^Slack .*$} $log line]} {
       error "views: no read-back slack for $mode at $corner"
     }
@@ -217,13 +260,30 @@ foreach mode {func shift} {
     }
   }
 }
-set slow_delay [dict get $clock_to_output slow]
-set fast_delay [dict get $clock_to_output fast]
-puts $handle "Longest clock to output of the models: $slow_delay ns slow, $fast_delay ns fast"
-close $handle
-if {$fast_delay >= $slow_delay} {
-  lappend mismatches "the fast model's clock-to-output ($fast_delay ns) is not below the slow one's ($slow_delay ns)"
+foreach mode {func shift} {
+  set handle_ports [open $views_dir/work/ports_netlist_$mode.txt]
+  set netlist_ports [split [string trim [read $handle_ports]] \n]
+  close $handle_ports
+  foreach corner {slow fast} {
+    set handle_ports [open $views_dir/work/ports_${mode}_$corner.txt]
+    set model_ports [split [string trim [read $handle_ports]] \n]
+    close $handle_ports
+    set missing [lmap port $netlist_ports {if {$port in $model_ports} continue; set port}]
+    set extra [lmap port $model_ports {if {$port in $netlist_ports} continue; set port}]
+    puts $handle [format "Ports of vts_%s_%s.lib: %d timed in the model, %d in the netlist, %d missing from the model, %d extra" \
+      $mode $corner [llength $model_ports] [llength $netlist_ports] [llength $missing] [llength $extra]]
+    if {[llength $netlist_ports] == 0 || [llength $missing] + [llength $extra] > 0} {
+      lappend mismatches "vts_${mode}_$corner.lib times other ports than the netlist: missing [lrange $missing 0 9], extra [lrange $extra 0 9]"
+    }
+  }
+  set slow_delay [dict get $clock_to_output $mode slow]
+  set fast_delay [dict get $clock_to_output $mode fast]
+  puts $handle "Longest clock to output of the $mode models: $slow_delay ns slow, $fast_delay ns fast"
+  if {$fast_delay >= $slow_delay} {
+    lappend mismatches "the fast $mode model's clock-to-output ($fast_delay ns) is not below the slow one's ($slow_delay ns)"
+  }
 }
+close $handle
 if {[llength $mismatches] > 0} {
   error "views: read-back does not match: [join $mismatches {; }]"
 }

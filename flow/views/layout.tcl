@@ -26,6 +26,7 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $views_dir/vts_pg.v
 # Block the whole outline
 # The abstract blocks each used layer over the extent of the shapes, which ends at the core on the east side and leaves a 10 um strip free. An obstruction over the die, made in this session only, widens every layer's blockage to the outline.
 set die [$block getDieArea]
+puts "Die of [$block getName]: [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] um"
 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal1] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 
 # Write and check the abstract

@@ -1,8 +1,9 @@
 # Read-back of the timing model in OpenSTA
 
 set views_dir $::env(VIEWS_DIR)
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set library_file $views_dir/vts_func_$corner.lib
+set library_file $views_dir/vts_${mode}_$corner.lib
 read_liberty $library_file
 
 # Add a line to the summary
@@ -24,7 +25,7 @@ foreach {line direction range name} [regexp -all -inline -line {^\s*(input|outpu
   lappend ports $name
   lappend declarations "  $direction $range$name;"
 }
-set wrapper $views_dir/work/vts_model_$corner.v
+set wrapper $views_dir/work/vts_model_${mode}_$corner.v
 set handle [open $wrapper w]
 puts $handle "module vts_model ([join $ports {, }]);"
 puts $handle [join $declarations \n]
@@ -40,8 +41,8 @@ if {$model_pins != $port_bits} {
 }
 
 # Time the model
-# The clocks of the functional constraints are propagated through the model's clock tree arcs, and every output is held to both clocks. The arrival at each model output is then its clock-to-output delay from the wrapper's clock port. The paths are reported before any arrival is read, since reading one first crashes OpenSTA.
-set handle [open $views_dir/vts_func.sdc]
+# The clocks of the mode's constraints are propagated through the model's clock tree arcs, and every output is held to both clocks. The arrival at each model output is then its clock-to-output delay from the wrapper's clock port. The paths are reported before any arrival is read, since reading one first crashes OpenSTA.
+set handle [open $views_dir/vts_$mode.sdc]
 foreach line [split [read $handle] \n] {
   if {[string match "create_clock *" $line]} {
     eval $line
@@ -66,5 +67,14 @@ foreach pin [get_pins -filter "direction == output" u_vts/*] {
 if {$longest_pin eq ""} {
   error "no model output has a clock-to-output arc"
 }
-record [format "Model vts_func_%s.lib: %d pins, each a port bit of vts.v, longest clock to output %.3f ns at %s" \
-  $corner $model_pins $longest $longest_pin]
+record [format "Model vts_%s_%s.lib: %d pins, each a port bit of vts.v, longest clock to output %.3f ns at %s" \
+  $mode $corner $model_pins $longest $longest_pin]
+
+# List the ports that the model times
+# Every data input gets a delay from both clocks, so that an input with a setup or hold arc starts a path. The list is compared with the netlist's afterwards.
+source [file dirname [info script]]/ports.tcl
+set_input_delay 0.0 -clock clk [all_inputs -no_clocks]
+set_input_delay 0.0 -clock axi_clk -add_delay [all_inputs -no_clocks]
+set ports [timed_ports]
+write_ports $ports $views_dir/work/ports_${mode}_$corner.txt
+puts "Timed ports of the model: [llength [lsearch -all $ports input*]] inputs, [llength [lsearch -all $ports output*]] outputs"

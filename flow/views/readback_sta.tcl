@@ -62,3 +62,12 @@ report_checks -path_delay min -digits 3
 record "OpenSTA, vts.v + vts_$mode.sdc + vts_$corner.spef + $corner Liberty: [llength [get_cells *]] instances,\
   $unannotated drivers without parasitics and without loads, clocks [join [lmap clock [all_clocks] {get_name $clock}] {, }] propagated"
 record [slack_summary "$mode $corner"]
+
+# List the ports that the netlist times
+# The list is taken at one corner only, because the search adds about 20 s to a session. The models of both corners are held to it.
+if {[info exists ::env(VIEWS_PORTS)]} {
+  source [file dirname [info script]]/ports.tcl
+  set ports [timed_ports]
+  write_ports $ports $::env(VIEWS_PORTS)
+  puts "Timed ports of the netlist: [llength [lsearch -all $ports input*]] inputs, [llength [lsearch -all $ports output*]] outputs"
+}
