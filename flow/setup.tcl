@@ -28,7 +28,7 @@ foreach sdc_file $::env(FLOW_SDC) {
 
 # Wire parasitics and cell choice
 source $platform_dir/setRC.tcl
-# The platform gives Metal5 0.086 fF/um, half of what the kit's extraction rules give it. Fitted over the 6,622 nets longer than 50 um of run r08's routed block, extraction read 0.152, 0.116 and 0.169 fF/um on Metal3, Metal4 and Metal5 against the platform's 0.183, 0.166 and 0.086. Global-route estimates then read the long read data nets under the capture registers at 0.12 to 0.17 pF, and extraction at 0.30 to 0.36 pF against a limit of 0.30 pF, so the ECO had to buffer them after routing. Metal5 takes the fitted value; the other layers keep the platform's, which read high.
+# The platform gives Metal5 0.086 fF/um, half of what the kit's extraction rules give it. Fitted over the 6,622 nets longer than 50 um of run r08's routed block, extraction read 0.152, 0.116 and 0.167 fF/um on Metal3, Metal4 and Metal5 against the platform's 0.183, 0.166 and 0.086, and 0.169 on Metal5 over the 596 nets longer than 500 um. Global-route estimates then read the long read data nets under the capture registers at 0.12 to 0.17 pF, and extraction at 0.30 to 0.36 pF against a limit of 0.30 pF, so the ECO had to buffer them after routing. Metal5 takes the long nets' value; the other layers keep the platform's, which read high.
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.69E-04
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

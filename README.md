@@ -15,12 +15,7 @@ One requirement is not met, and sign-off does not judge it: the outline is 5.68:
 1.6:1 (see the plan, Floorplan).
 
 The release run (`signoff run signoff/vts.toml --release`) on run r09's build also gave
-`SIGNOFF PASS`. Release 1.1 is commit 7782bfd, tagged `v1.1`. Release 1.0, tagged `v1.0`, is the
-earlier sign-off (run r07, commit 0b2c9ab). Run r09 differs from it in four ways: each
-read-capture register sits under the SRAM pin that feeds it, each lerp unit keeps its own weight
-register, a diode stands beside each SRAM input that logic drives, and global-route estimates
-give Metal5 the capacitance that extraction gives it (runs/r08_capture_placement.rst,
-runs/r09_metal5_estimate.rst).
+`SIGNOFF PASS`. Releases are named by commit in the table under Releases.
 
 The RTL was frozen at commit dd7cd69 with the outline: core 3499.68 x 616.14 um, die
 3519.84 x 638.82 um, aspect ratio 5.68:1. Two changes followed (see the plan, RTL freeze): the
@@ -53,8 +48,18 @@ Every figure comes from run r09 (`make signoff` on commit c6f6a9d, with the proj
 | Read capture registers | within 50 um of wire of their SRAM pin (plan) | all 128, worst 48.9 um | `scripts/check_floorplan.py` on the final database |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified, no routing violation | sign-off |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | sign-off |
-| Mutants | sign-off's bars | 29 of 30 caught, 20 of 20 in control logic (one known survivor, see the plan) | sign-off |
+| Mutants | sign-off's bars | 29 of 30 caught, 20 of 20 in control logic, in run r09; the bench was extended after it (see Closed and open) | sign-off |
 | Cells | about 31,000 | 29,090 at synthesis (sign-off's count), 42,508 routed (784,405 um2) | sign-off and final report |
+
+## Releases
+
+A release is the commit that a `make signoff` run was built from, with that run's verdict and
+the release run's on the same build. The record commit holds the run's figures.
+
+| Release | Built from | Record | Run | Verdict | What changed |
+|---|---|---|---|---|---|
+| 1.0 | 0b2c9ab | b41c019 | r07 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | First sign-off |
+| 1.1 | c6f6a9d | 7782bfd | r09 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Read-capture registers under their SRAM pins, one weight register in each lerp unit, a diode at each SRAM input, Metal5 capacitance in global-route estimates |
 
 ## Closed and open
 
@@ -73,6 +78,13 @@ Closed:
   distance, the strict antenna reading and the clock report at three corners. The test control
   window and the antenna values of the abstract LEF were added after run r09, and run on its
   database with `make test-control-window` and `make views`.
+- Added after run r09, and not yet part of a full `make signoff`: bench checks of the register
+  interface's restart after a reset and of the time at which a held fill beat is released, which
+  catch the four mutants that survived at seeds 1 and 2 (plan, Verification); the timing
+  exceptions traced by endpoint group with `make exception-table`, and assertions on the
+  register handshake's held data in `make crossing-check` (plan, Timing exceptions); scan shift
+  timing models and a check of the views' GDS against the one that sign-off reads (integration
+  notes, Views).
 
 Open:
 - The outline's aspect ratio, which can't meet 1.6:1 with one row of eight banks at 52% (plan,
@@ -85,15 +97,14 @@ Open:
   changes, and the flow times no hold from them. `make test-control-window` times them on the
   final database instead: in run r09 they may change from 1.632 to 5.969 ns after a rising edge of
   `clk` at the pin at the slow corner, and the integration notes give the limits for the chip.
-- Mutant 14 (a register interface synchroniser that is never reset) survives without a test
-  (plan, Verification).
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, the
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
-four-state reset, latency and scan shift checks. It takes about 8 minutes on 8 threads.
+four-state reset, latency and scan shift checks, and the crossing assertions. It takes about
+8 minutes on 8 threads.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
 signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
@@ -111,6 +122,8 @@ checks on the routed block and `make views`. It runs outside CI. In run r09 the 
 | `make test-control-window` | The time after a clock edge in which `scan_en` and `test_mode` may change, at slow and fast, on the routed block |
 | `make antenna-final` | The kit's antenna rules on the final GDS, with a diode or junction counted only where it joins the net |
 | `make views` | Hand-off views of the routed block in `build/views/`, with their timing reports and read-back |
+| `make crossing-check` | The testbench on the RTL with assertions that the register handshake's held data stays still while the other clock may load it |
+| `make exception-table`, `exception-check` | Write the table of timing exceptions by endpoint group (`doc/exception_table.rst`) from the routed block, or compare the committed table with it |
 | `make ci` | The test command |
 | `make signoff` | Rebuild to GDS, sign-off, the checks on the routed block and the views |
 
