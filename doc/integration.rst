@@ -75,7 +75,7 @@ them. ``axi_clk`` comes from a divider outside the block, so you must bring the 
 itself to the ``axi_clk`` pin and time the AXI4-Lite signals against that pin's clock, not against
 ``clk``. Declare the two clocks asynchronous in the chip's constraints.
 
-Each clock has its own tree inside the block. In run r09 the ``clk`` tree had a mean insertion
+Each clock has its own tree inside the block. In run r10 the ``clk`` tree had a mean insertion
 delay of 2.56 ns at the slow corner and 1.17 ns at the fast corner. The Liberty views carry these
 delays in their port arcs. The port budgets below count from the mean clock arrival at the
 block's registers, so a chip register that talks to a port gains or loses the difference between
@@ -85,7 +85,7 @@ Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every crossing is inside the block, where sign-off's crossing check covers it (passed in run
-r09). None of them needs a constraint at chip level beyond the asynchronous clock groups.
+r10). None of them needs a constraint at chip level beyond the asynchronous clock groups.
 
 .. list-table::
    :header-rows: 1
@@ -219,14 +219,14 @@ straps in via stacks under them. Over the SRAM row, Metal5 straps (2 um wide at 
 join the macros' Metal4 supply pins to TopMetal1.
 
 The static drop inside the block must stay within 3% of the supply on each rail, at sign-off's
-workload power, fed at the TopMetal1 pins. In run r09 sign-off measured 0.152% on VDD and
+workload power, fed at the TopMetal1 pins. In run r10 sign-off measured 0.152% on VDD and
 0.137% on VSS (1.82 mV and 1.65 mV). The chip's grid drop up to the straps adds to the block's
 own, so the chip may use up to 2.85% of the supply for its own grid ahead of the block's
 TopMetal1 pins before the 3% budget is spent.
 
 The plan gives the block's power at the typical corner (Implementation plan, Power). For the
 chip's supply budget, use sign-off's figure, which adds the SRAM macros to the standard cells and
-averages over the whole full-load testbench run: 67.69 mW in run r09.
+averages over the whole full-load testbench run: 67.69 mW in run r10.
 
 Scan test
 ---------
@@ -247,7 +247,7 @@ scan shift at chip level with the ``shift`` Liberty models (Views, Timing models
 
 Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode and does not time their
 changes. ``make test-control-window`` times them as inputs that change at a rising clock edge at
-the block's pin, at the functional periods. In run r09 the change window was:
+the block's pin, at the functional periods. In run r10 the change window was:
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +319,7 @@ A model holds its mode's case analysis. Use the ``func`` models for functional t
 ``scan_en`` and ``test_mode`` low. Use the ``shift`` models to close scan shift at chip level, with
 both clocks at 20 ns and ``scan_en`` and ``test_mode`` high. In neither model do ``scan_en`` and
 ``test_mode`` have a timing arc, so their changes are timed as described under Scan test. The
-longest clock-to-output delay of each model, read back in OpenSTA, was (run r09):
+longest clock-to-output delay of each model, read back in OpenSTA, was (run r10):
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ Layout check
 sign-off configuration's ``[files]`` table. ``make views`` fails unless the copy has the same
 SHA-256 checksum as that file and, read with KLayout, the same top cell, cell count, layers and
 bounding box, and unless the bounding box equals the database's die. ``readback.txt`` gives the
-checksum. In run r09 the layout had the top cell ``vts``, 239 cells and 34 layers, within
+checksum. In run r10 the layout had the top cell ``vts``, 239 cells and 34 layers, within
 3519.84 x 638.82 um.
 
 Read-back
@@ -366,7 +366,7 @@ Endpoint counts
 ~~~~~~~~~~~~~~~
 
 The views' timing reports and sign-off count endpoints over different extents, and the two
-agree pin for pin. In run r09, sign-off's figure of 29,398 timed endpoints is the sum over both
+agree pin for pin. In run r09, whose counts run r10 repeats, sign-off's figure of 29,398 timed endpoints is the sum over both
 modes, at the slow corner, where it checks the constraints: 14,700 in ``func`` and 14,698 in
 ``shift``. It counts every pin or port at which a timed check ends once, whether that is a setup
 check, a hold check or both. The 14,700 include 136 output ports and 288 SRAM inputs. Inputs are
@@ -384,7 +384,7 @@ more, the synchronised reset inputs of the bypass gates, which ``test_mode`` des
 Not signed off
 --------------
 
-In run r09, ``make signoff`` on commit c6f6a9d, every sign-off check passed. One item stays
+In run r10, ``make signoff`` on commit a2aa0ef (release 1.2), every sign-off check passed. One item stays
 open against the specification:
 
 .. list-table::
@@ -392,7 +392,7 @@ open against the specification:
 
    * - Item
      - Specification
-     - Run r09
+     - Run r10
    * - Outline aspect ratio
      - about 1.6:1
      - 5.68:1, one row of eight banks at 52% (Implementation plan, Floorplan)

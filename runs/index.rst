@@ -119,3 +119,13 @@ first column.
      - 0
      - 1,244,569
      - 42,508
+   * - `r10 <r10_release_1_2.rst>`_
+     - a2aa0ef
+     - GDS, make signoff, views, release run
+     - +0.413
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,244,569
+     - 42,508

@@ -6,16 +6,19 @@ parity-interleaved SRAM banks, and returns one filtered sample with its gradient
 66.5 million samples per second at 133 MHz. It is one flat block of about 42,500 placed cells and
 eight `RM_IHPSG13_2P_256x16_c2_bm_bist` two-port SRAMs on IHP SG13G2.
 
-![Routed block (run r09)](runs/routed.png)
+![Routed block (run r10)](runs/routed.png)
 
-The current flow is signed off: `make signoff` (run r09, on commit c6f6a9d) gave `SIGNOFF PASS`,
+Release 1.2 is signed off: `make signoff` (run r10, on commit a2aa0ef, from a fresh clone with an
+empty build folder) gave `SIGNOFF PASS`,
 with setup, hold, clock slew, electrical limits, IR drop, DRC and LVS met at every corner in both
 modes, and the project's own checks passed on the routed block. The figures below are that run's.
 One requirement is not met, and sign-off does not judge it: the outline is 5.68:1 against about
 1.6:1 (see the plan, Floorplan).
 
-The release run (`signoff run signoff/vts.toml --release`) on run r09's build also gave
-`SIGNOFF PASS`. Releases are named by commit in the table under Releases.
+The release run (`signoff run signoff/vts.toml --release`) on run r10's build also gave
+`SIGNOFF PASS`. Run r10 built the same layout as run r09 (release 1.1): the DEF and netlist are
+byte for byte the same, and every figure below is equal. Releases are named by commit in the table
+under Releases.
 
 The RTL was frozen at commit dd7cd69 with the outline: core 3499.68 x 616.14 um, die
 3519.84 x 638.82 um, aspect ratio 5.68:1. Two changes followed (see the plan, RTL freeze): the
@@ -24,7 +27,7 @@ each lerp unit, for the worst path of run r07.
 
 ## Targets and results
 
-Every figure comes from run r09 (`make signoff` on commit c6f6a9d, with the project's checks and
+Every figure comes from run r10 (`make signoff` on commit a2aa0ef, with the project's checks and
 `make views` that it runs beside sign-off) unless the row says otherwise.
 
 | Target | Specification | Result | Source |
@@ -40,7 +43,7 @@ Every figure comes from run r09 (`make signoff` on commit c6f6a9d, with the proj
 | Clock gating | at least 92% of flops | 97.8% (6,460 of 6,608 behind 136 gates) | `scripts/clock_gating_share.py` |
 | Power, typical corner | idle at most 15%, partial at most 40% of full | full 53.10 mW, partial 13.19 mW (24.8%), idle 4.30 mW (8.1%) | `scripts/power.py` on the final database and parasitics |
 | Static IR drop | at most 3% per rail | 0.152% on VDD, 0.137% on VSS | sign-off |
-| DRC, LVS | clean, no waiver | DRC clean (the kit's decks with their extra rules, 64 minutes), LVS clean | sign-off |
+| DRC, LVS | clean, no waiver | DRC clean (the kit's decks with their extra rules, 70 minutes), LVS clean | sign-off |
 | Antennas | the kit's rules | pass; also with a junction counted only where it joins the net | sign-off, `make antenna-final` |
 | Starting utilization | 52% | 52.1% | floorplan |
 | Outline | about 1.6:1, long side south | 5.68:1 (core 3499.68 x 616.14 um), open item | floorplan |
@@ -48,7 +51,7 @@ Every figure comes from run r09 (`make signoff` on commit c6f6a9d, with the proj
 | Read capture registers | within 50 um of wire of their SRAM pin (plan) | all 128, worst 48.9 um | `scripts/check_floorplan.py` on the final database |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified, no routing violation | sign-off |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.9% of branches | sign-off |
-| Mutants | sign-off's bars | 29 of 30 caught, 20 of 20 in control logic, in run r09; the bench was extended after it (see Closed and open) | sign-off |
+| Mutants | sign-off's bars | 30 of 30 caught, 20 of 20 in control logic; the same with `--seed 2` on commit a2aa0ef | sign-off |
 | Cells | about 31,000 | 29,090 at synthesis (sign-off's count), 42,508 routed (784,405 um2) | sign-off and final report |
 
 ## Releases
@@ -60,6 +63,7 @@ the release run's on the same build. The record commit holds the run's figures.
 |---|---|---|---|---|---|
 | 1.0 | 0b2c9ab | b41c019 | r07 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | First sign-off |
 | 1.1 | c6f6a9d | 7782bfd | r09 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Read-capture registers under their SRAM pins, one weight register in each lerp unit, a diode at each SRAM input, Metal5 capacitance in global-route estimates |
+| 1.2 | a2aa0ef | this README's commit | r10 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Bench checks that catch every drawn mutant at seeds 1 and 2, the timing exceptions traced by endpoint group with assertions on the crossing data, scan shift timing models and a check of the views' GDS; the same layout as 1.1 |
 
 ## Closed and open
 
@@ -71,32 +75,39 @@ Closed:
   registers placed under their SRAM pins, a planned clock tree held to sign-off's clock slew
   limit, hold repair at both corners, antenna diodes at the SRAM inputs and a post-route ECO
   stage that runs its rounds until timing and limits are met (`flow/`).
-- `make signoff` from a checkout of commit c6f6a9d (run r09), with `runs/signoff.csv` recorded,
-  and the hand-off views with their read-back (`make views`).
+- `make signoff` from a fresh clone of commit a2aa0ef with an empty build folder (run r10), with
+  `runs/signoff.csv` recorded, the hand-off views with their read-back (`make views`), and the
+  release run on its build (runs/r10_release_1_2.rst).
 - The project's own checks on the routed block: scan shift through all nine chains, four-state
   reset, latency, clock-gating share, power with its activity, floorplan with the read-capture
-  distance, the strict antenna reading and the clock report at three corners. The test control
-  window and the antenna values of the abstract LEF were added after run r09, and run on its
-  database with `make test-control-window` and `make views`.
-- Added after run r09, and not yet part of a full `make signoff`: bench checks of the register
-  interface's restart after a reset and of the time at which a held fill beat is released, which
-  catch the four mutants that survived at seeds 1 and 2 (plan, Verification); the timing
-  exceptions traced by endpoint group with `make exception-table`, and assertions on the
-  register handshake's held data in `make crossing-check` (plan, Timing exceptions); scan shift
-  timing models and a check of the views' GDS against the one that sign-off reads (integration
-  notes, Views).
+  distance, the strict antenna reading, the clock report at three corners, the test control
+  window, and the committed table of timing exceptions compared with the routed block.
+- Bench checks of the register interface's restart after a reset and of the time at which a held
+  fill beat is released, which catch the four mutants that survived at seeds 1 and 2 (plan,
+  Verification).
+- The timing exceptions traced by endpoint group (`doc/exception_table.rst`, plan, Timing
+  exceptions), and assertions on the register handshake's held data in `make crossing-check`.
+- Scan shift timing models beside the functional ones, and a check of the views' GDS against the
+  one that sign-off reads (integration notes, Views).
 
 Open:
 - The outline's aspect ratio, which can't meet 1.6:1 with one row of eight banks at 52% (plan,
   Floorplan). It stands in `signoff/pending`.
 - Release 1.0 (run r07) places 91 of the 128 read-capture registers farther than the plan's
   50 um of wire from their SRAM pin (worst 543 um), and the strict antenna reading finds two nets
-  into bank 0's SRAM at cumulative ratios of 231.8 and 261.4 against 200 on its GDS. Run r09 has
-  neither miss.
+  into bank 0's SRAM at cumulative ratios of 231.8 and 261.4 against 200 on its GDS. Releases
+  1.1 and 1.2 have neither miss.
 - Sign-off holds `scan_en` and `test_mode` constant in both modes and does not time their
   changes, and the flow times no hold from them. `make test-control-window` times them on the
-  final database instead: in run r09 they may change from 1.632 to 5.969 ns after a rising edge of
+  final database instead: in run r10 they may change from 1.632 to 5.969 ns after a rising edge of
   `clk` at the pin at the slow corner, and the integration notes give the limits for the chip.
+- The crossing assertions run on the RTL only, from one seed and without delays. The argument that
+  the register file's nine clock-gate enables can't glitch from a changing hold register was
+  checked once in a timer session and is not a committed check.
+- Built with Verilator's random initial values (`+verilator+rand+reset+2`), the bench's `config`
+  run fails on the RTL for some seeds, with registers reading random values after reset. The
+  cause is not confirmed (runs/r10_release_1_2.rst). Sign-off's RTL runs do not use that option,
+  and its netlist runs from random values pass.
 
 ## Using the repository
 
@@ -108,8 +119,8 @@ four-state reset, latency and scan shift checks, and the crossing assertions. It
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
 signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
-checks on the routed block and `make views`. It runs outside CI. In run r09 the flow took
-92 minutes (synthesis from the run before) and the sign-off run 64 minutes, most of it DRC.
+checks on the routed block and `make views`. It runs outside CI. In run r10 the flow took
+90 minutes from an empty build folder and the sign-off run 70 minutes, most of it DRC.
 
 | Target | What it does |
 |---|---|
