@@ -63,7 +63,7 @@ the release run's on the same build. The record commit holds the run's figures.
 |---|---|---|---|---|---|
 | 1.0 | 0b2c9ab | b41c019 | r07 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | First sign-off |
 | 1.1 | c6f6a9d | 7782bfd | r09 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Read-capture registers under their SRAM pins, one weight register in each lerp unit, a diode at each SRAM input, Metal5 capacitance in global-route estimates |
-| 1.2 | a2aa0ef | this README's commit | r10 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Bench checks that catch every drawn mutant at seeds 1 and 2, the timing exceptions traced by endpoint group with assertions on the crossing data, scan shift timing models and a check of the views' GDS; the same layout as 1.1 |
+| 1.2 | a2aa0ef | 1ad2937 | r10 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Bench checks that catch every drawn mutant at seeds 1 and 2, the timing exceptions traced by endpoint group with assertions on the crossing data, scan shift timing models and a check of the views' GDS; the same layout as 1.1 |
 
 ## Closed and open
 
