@@ -114,8 +114,8 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, the
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
-four-state reset, latency and scan shift checks, and the crossing assertions. It takes about
-8 minutes on 8 threads.
+four-state reset, latency and scan shift checks, and the crossing assertions. On a clean clone
+of the release 1.2 record it took 11 to 15 minutes on 8 threads.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
 signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
