@@ -177,6 +177,20 @@ power-final: final
 	python3 scripts/power.py --odb $(FLOW_BUILD)/final/vts.odb --spef $(FLOW_BUILD)/final/vts.spef \
 	  --out build/checks/power_final --threads $(CHECK_THREADS)
 
+# Clock network power by level and by register group, from the power figures' build folder
+.PHONY: clock-power-final power-cts clock-power-cts
+clock-power-final: power-final
+	python3 scripts/clock_power.py --power-dir build/checks/power_final --odb $(FLOW_BUILD)/final/vts.odb \
+	  --spef $(FLOW_BUILD)/final/vts.spef --out build/checks/clock_power_final
+
+# The same figures on the clock tree stage, for trial trees before routing
+power-cts: cts
+	python3 scripts/power.py --odb $(FLOW_BUILD)/cts/vts.odb --propagated --out build/checks/power_cts --threads 3
+
+clock-power-cts: power-cts
+	python3 scripts/clock_power.py --power-dir build/checks/power_cts --odb $(FLOW_BUILD)/cts/vts.odb \
+	  --out build/checks/clock_power_cts
+
 floorplan-final: final
 	openroad -python -no_init -exit scripts/check_floorplan.py \
 	  --floorplan $(FLOW_BUILD)/floorplan/vts.odb --placed $(FLOW_BUILD)/final/vts.odb
@@ -197,7 +211,7 @@ exception-check: final
 	  --out build/checks/exception_table/exception_table.rst --work build/checks/exception_table
 	diff -u doc/exception_table.rst build/checks/exception_table/exception_table.rst
 
-final-checks: scan-final latency-final power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check views exception-check
+final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check views exception-check
 
 # Sign-off
 # The block is rebuilt to GDS, then the sign-off command and the project's checks run on it side by side. The checks' log is printed when both have ended. Every check runs even when one fails, and the target fails if any did.

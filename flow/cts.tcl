@@ -323,6 +323,59 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Size the leaf trees
+# The tree builder gave every one of its buffers sg13g2_buf_8, whose internal energy per edge is 3.8 times that of sg13g2_buf_2 and whose input is 3.3 times larger, while a cluster of at most eight registers needs far less drive. Each buffer that drives only registers starts at sg13g2_buf_2 and steps up a size while a load of its net sees more than the sizing slew at the slow corner. The buffers above them keep their size, so that the branches' latencies stay close; resized all through, the trees' latencies spread over 1.2 ns where they had spread over 0.7. The sizing slew of 0.125 ns at the slow corner stays 10 ps below the limit of the slew pass further down (0.135 ns), which leaves sign-off's 150 ps at the typical corner its margin for routing.
+set leaf_sizing_slew 0.125
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match clock_twin_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] ni $leaf_sizes} {
+    continue
+  }
+  set registers_only 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_*dfrbp* [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    lappend leaf_buffers $inst
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+  }
+}
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set enlarged 0
+  foreach inst $leaf_buffers {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+      }
+    }
+    set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
+    if {$worst > $leaf_sizing_slew && $size < [llength $leaf_sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+      incr enlarged
+    }
+  }
+  estimate_parasitics -placement
+  puts "Leaf sizing pass $pass: $enlarged buffers enlarged"
+  if {$enlarged == 0} {
+    break
+  }
+}
+set counts [dict create]
+foreach inst $leaf_buffers {
+  dict incr counts [[$inst getMaster] getName]
+}
+puts "Leaf buffers: [llength $leaf_buffers], sizes $counts"
+detailed_placement
+estimate_parasitics -placement
+
 # Balance the branches
 # Each gate, SRAM clock and free branch is one branch. The 80th percentile of the branch latencies in a domain, taken once after the tree is built, is its target, since a branch can be slowed but not sped up. A branch more than half a balance buffer early gets one more buffer after its driver in each round, on the gated side, so that the padding stops with its gate.
 proc clock_leaves {net} {

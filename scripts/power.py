@@ -237,7 +237,7 @@ def check_totals(run, table, macros, cells, reported_macros):
                              f"against {cells:.4f} and {reported_macros:.4f} mW in the report")
 
 
-def analyse(run, activity, odb, spef, out_dir):
+def analyse(run, activity, odb, spef, out_dir, propagated=False):
     # Report power with the window's activity
     log = os.path.join(out_dir, f"{run}_power.log")
     table_path = os.path.join(out_dir, f"{run}_instances.tsv")
@@ -248,7 +248,8 @@ def analyse(run, activity, odb, spef, out_dir):
     environment = dict(os.environ, POWER_ODB=os.path.abspath(odb), POWER_SPEF=os.path.abspath(spef) if spef else "",
                        POWER_VCD=os.path.abspath(activity), POWER_SCOPE=SCOPE,
                        POWER_SDC=" ".join(os.path.join(sim.ROOT, path) for path in FUNCTIONAL_SDC),
-                       POWER_INSTANCES=os.path.abspath(table_path), POWER_PIN_LOG=os.path.abspath(trace_path))
+                       POWER_INSTANCES=os.path.abspath(table_path), POWER_PIN_LOG=os.path.abspath(trace_path),
+                       POWER_PROPAGATED="1" if propagated and not spef else "0")
     script = os.path.join(sim.ROOT, "scripts", "power.tcl")
     seconds = sim.run(NAME, ["openroad", "-no_init", "-threads", "1", "-exit", script], log, env=environment)
     with open(log) as handle:
@@ -334,6 +335,8 @@ def main():
     parser.add_argument("--odb", required=True, help="placed or routed database")
     parser.add_argument("--spef", help="parasitics; without it they are estimated from placement")
     parser.add_argument("--out", default="build/checks/power", help="build folder")
+    parser.add_argument("--propagated", action="store_true",
+                        help="without --spef, propagate the clocks through the database's clock tree")
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
     start = time.monotonic()
@@ -365,7 +368,8 @@ def main():
 
         # Power of each run
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
-            jobs = {run: pool.submit(analyse, run, activities[run], args.odb, args.spef, args.out) for run in RUNS}
+            jobs = {run: pool.submit(analyse, run, activities[run], args.odb, args.spef, args.out, args.propagated)
+                    for run in RUNS}
             results = {run: job.result() for run, job in jobs.items()}
         power = {run: results[run][0] for run in RUNS}
         tables = {run: results[run][1] for run in RUNS}
@@ -373,7 +377,9 @@ def main():
         sim.fail(NAME, str(error))
 
     # Figures and ratios
-    note = " (estimate: parasitics from placement)" if estimated else ""
+    note = ""
+    if estimated:
+        note = " (estimate: parasitics from placement, clocks " + ("propagated)" if args.propagated else "ideal)")
     full = power["workload"]
     if full <= 0.0:
         sim.fail(NAME, f"full-load power is {full} mW")

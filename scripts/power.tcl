@@ -17,6 +17,10 @@ if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   set_propagated_clock [all_clocks]
 } else {
+  # A database with a built clock tree but no routing, such as the clock tree stage's, can have its clocks propagated, so that trial trees are compared with their own slews and wires. The estimate leaves out the wires of ideal clocks, so the clocks are propagated first.
+  if {$::env(POWER_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
 }
