@@ -25,6 +25,9 @@ FREE_GROUPS = {"clk": "free clk", "axi_clk": "free axi_clk"}
 ABOVE_GATES = {"clk": "clk above the gates", "axi_clk": "axi_clk above the gates"}
 GATE_SUFFIX = re.compile(r"(\.u_cell)?(_region\d+)?$")
 REGISTER_MASTER = re.compile(r"^sg13g2_s?dfrbp")
+CLK_PERIOD_PS = 7520
+HALF_RATE_MIN_CHANGES = 16
+HALF_RATE_SHARE = 0.95
 
 
 def read_nets(path):
@@ -223,6 +226,9 @@ def read_activity(path, tree, instances):
         edges = collections.Counter()
         changes = collections.Counter()
         group_changes = collections.Counter()
+        parity = collections.defaultdict(lambda: [0, 0])
+        clk_code = names["clk"]
+        first_edge = None
         last_change = {}
         now = None
         first = None
@@ -248,9 +254,15 @@ def read_activity(path, tree, instances):
             values[code] = value
             if now == first or old == value:
                 continue
+            if code == clk_code and value == "1" and first_edge is None:
+                first_edge = now
             for kind, key in watch[code]:
                 if kind == "register":
                     changes[key] += 1
+                    # The sample rhythm is two clk cycles, so a register that changes only at even or only at odd
+                    # edges captures nothing new at the others.
+                    if first_edge is not None and tree.registers[key][0] == "clk":
+                        parity[key][int(round((now - first_edge) / CLK_PERIOD_PS)) % 2] += 1
                     group = domain_of[key]
                     if last_change.get(group) != now:
                         last_change[group] = now
@@ -259,17 +271,24 @@ def read_activity(path, tree, instances):
                     edges[(kind, key)] += 1
     if now is None or now == first:
         raise sim.CheckError(f"{path} holds no change after its first time")
-    return edges, changes, group_changes
+    return edges, changes, group_changes, parity
 
 
-def group_table(tree, instances, edges, changes, group_changes, groups):
+def half_rate(counts):
+    # A register whose changes all fall at edges of one parity
+    total = sum(counts)
+    return total >= HALF_RATE_MIN_CHANGES and max(counts) >= HALF_RATE_SHARE * total
+
+
+def group_table(tree, instances, edges, changes, group_changes, parity, groups):
     # One row for each group of registers behind the same gate or on the free clock
     rows = {}
     for name, (domain, gate) in tree.registers.items():
         group = group_of(tree, gate, domain)
         row = rows.setdefault(group, {"domain": domain, "gates": set(), "registers": 0, "open": 0, "changes": 0,
-                                      "power": groups.get(group, 0.0)})
+                                      "half_rate": 0, "power": groups.get(group, 0.0)})
         row["registers"] += 1
+        row["half_rate"] += half_rate(parity[name])
         row["changes"] += changes[name]
         if gate is not None:
             row["gates"].add(gate)
@@ -277,12 +296,12 @@ def group_table(tree, instances, edges, changes, group_changes, groups):
         if level == "clock gates":
             group = group_of(tree, gate, domain)
             row = rows.setdefault(group, {"domain": domain, "gates": set(), "registers": 0, "open": 0,
-                                          "changes": 0, "power": groups.get(group, 0.0)})
+                                          "changes": 0, "half_rate": 0, "power": groups.get(group, 0.0)})
             row["gates"].add(gate)
     for domain, group in ABOVE_GATES.items():
         if groups.get(group):
             rows[group] = {"domain": domain, "gates": set(), "registers": 0, "open": 0, "changes": 0,
-                           "power": groups[group]}
+                           "half_rate": 0, "power": groups[group]}
     for group, row in rows.items():
         clock_edges = edges[("port", row["domain"])]
         if not clock_edges:
@@ -322,8 +341,10 @@ def print_groups(rows, total):
           "registers on a free clock. Open edges are the gated clock's rising edges, change edges those at "
           "which at least one of the group's registers changes, both as a share of the clock's edges in the "
           "window; changes per register are the mean share of open edges at which a register changes. Power "
-          "is the gates, the buffers below them, their wires and the registers' clock pins.")
-    print(f"  {'group':<58}{'gates':>6}{'regs':>6}{'open %':>8}{'change %':>10}{'reg %':>8}{'mW':>8}")
+          "is the gates, the buffers below them, their wires and the registers' clock pins. Half-rate registers change "
+          f"at least {HALF_RATE_MIN_CHANGES} times, {100 * HALF_RATE_SHARE:.0f}% or more of them at clk edges of one "
+          "parity, so that they capture nothing new at the other half of the edges.")
+    print(f"  {'group':<58}{'gates':>6}{'regs':>6}{'open %':>8}{'change %':>10}{'reg %':>8}{'half':>6}{'mW':>8}")
     order = sorted(rows.items(), key=lambda item: -item[1]["power"])
     for group, row in order:
         open_pct = 100.0 * row["open"] / row["edges"]
@@ -333,12 +354,13 @@ def print_groups(rows, total):
         if group in ABOVE_GATES.values():
             change_pct = register_pct = 0.0
         print(f"  {group:<58}{len(row['gates']):6d}{row['registers']:6d}{open_pct:8.1f}{change_pct:10.1f}"
-              f"{register_pct:8.1f}{row['power']:8.3f}")
+              f"{register_pct:8.1f}{row['half_rate']:6d}{row['power']:8.3f}")
     wasted = sum(row["power"] * (1.0 - row["change_edges"] / row["open"]) for row in rows.values()
                  if row["open"] and row["gates"])
     print(f"  groups {len(rows)}, their power {sum(row['power'] for row in rows.values()):.3f} of {total:.3f} mW; "
           f"gated branch power in open edges without a change, pro rata: {wasted:.3f} mW")
     print(f"FIGURE clock_groups_open_without_change_mw {wasted:.4f}")
+    print(f"FIGURE clock_half_rate_registers {sum(row['half_rate'] for row in rows.values())}")
 
 
 def main():
@@ -381,9 +403,9 @@ def main():
             sim.say(NAME, f"{run}: {len(tree.cells)} clock cells, {len(tree.registers)} registers, "
                           f"{len(tree.nets)} clock nets, clock network {totals[run]:.3f} mW")
             if run == "workload":
-                edges, changes, group_changes = read_activity(os.path.join(args.power_dir, "workload.vcd"),
+                edges, changes, group_changes, parity = read_activity(os.path.join(args.power_dir, "workload.vcd"),
                                                               tree, instances)
-                rows = group_table(tree, instances, edges, changes, group_changes, groups)
+                rows = group_table(tree, instances, edges, changes, group_changes, parity, groups)
     except sim.CheckError as error:
         sim.fail(NAME, str(error))
     print_levels(tables, totals)
