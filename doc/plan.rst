@@ -185,7 +185,11 @@ number of buffers between the pin and its gate.
   ungated wiring short. Ungated registers get one ``sg13g2_buf_8`` per region in place of a gate.
 * The tree builder adds leaf trees below the taps and the gates only, in clusters of at most eight
   sinks, because Liberty's fanout limit of 8 binds clock nets too. A leaf buffer left with more than
-  eight loads gets a twin.
+  eight loads gets a twin. It builds its trees in ``sg13g2_buf_4``. Where one buffer drives two
+  leaf buffers that together drive eight registers or fewer, one of them takes the other's
+  registers. Each leaf buffer that drives only registers is then sized to its load, from
+  ``sg13g2_buf_2`` up to ``sg13g2_buf_8``, the smallest that keeps the slew at its registers within
+  0.125 ns at the slow corner (see Clock network power).
 
 The bank gates stay beside their SRAM, so that each macro's clock pins branch from the same point
 as the bank's address and capture registers. After the leaf trees are built, the branches are
@@ -338,6 +342,246 @@ leaves out, less about 3.7 mW for the quieter set-up and drain around the window
 68.08 mW is the same figure on that run's build. Its 53.46 mW full-load figure was taken with
 ideal clocks.
 
+Clock network power
+-------------------
+
+``scripts/clock_power.py`` splits the clock tree group of the power figures (see Power) by level of
+the tree and by register group. It reads what ``scripts/power.py`` leaves in its build folder (each
+run's instance powers, the register clock pin terms and the window's activity dump) and the pin and
+wire capacitance of every net from the same database and parasitics. It walks the clock network
+from the two clock ports. Each cell's internal and leakage power counts at its level, its switching
+power is split between the pins it drives and the wires by the net's pin and wire capacitance, and
+the register clock pins are the internal power of the registers' ``CLK`` pins. The levels must add
+up to the clock tree group that ``scripts/power.py`` forms, or the script fails; it failed when a
+clock buffer in a copied table was given a logic cell's name. ``make clock-power-final`` runs it on
+the routed block (in the sign-off target's checks), and ``make clock-power-cts`` on the clock tree
+stage, where ``scripts/power.py --propagated`` propagates the clocks over the placement estimate.
+On run r10's clock tree stage that estimate read 52.48 mW at full load and 24.71 mW in the clock
+network, against 53.10 and 24.66 mW on the routed block.
+
+Clock network by level on the final database of run r10 (release 1.2), mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Full
+     - Partial
+     - Idle
+   * - Trunk repeaters (``sg13g2_buf_16``)
+     - 5
+     - 0.12
+     - 0.12
+     - 0.12
+   * - Distribution tree (``sg13g2_buf_16``)
+     - 16
+     - 0.37
+     - 0.37
+     - 0.37
+   * - Tap buffers (tree builder, above the gates)
+     - 67
+     - 1.04
+     - 1.04
+     - 1.04
+   * - Clock gates
+     - 218
+     - 0.91
+     - 0.58
+     - 0.43
+   * - Leaf buffers below the gates (``sg13g2_buf_8``, 22 ``sg13g2_buf_16``)
+     - 1,740
+     - 7.53
+     - 1.69
+     - < 0.01
+   * - Balance buffers below the gates
+     - 257
+     - 0.53
+     - 0.12
+     - < 0.01
+   * - Slew buffers below the gates
+     - 14
+     - 0.14
+     - 0.03
+     - < 0.01
+   * - Free-clock buffers
+     - 66
+     - 0.65
+     - 0.65
+     - 0.65
+   * - Register clock pins
+     - 6,608
+     - 10.09
+     - 3.01
+     - 0.80
+   * - Clock wires
+     -
+     - 3.28
+     - 1.42
+     - 0.88
+   * - Clock network
+     -
+     - 24.66
+     - 9.03
+     - 4.29
+
+By register group at full load, a group being a gate with its copies or the registers on a free
+clock, the script counts the gated clock's rising edges (open edges), the edges at which at least
+one of the group's registers changes (change edges), and the registers whose changes fall, 95% or
+more of them, on edges of one parity of the two-cycle sample rhythm (half-rate registers). The
+largest groups on run r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Open
+     - Change
+     - Half-rate
+     - mW
+   * - ``clk`` above the gates (trunk, distribution, taps, gate clock pins)
+     -
+     - 100%
+     -
+     -
+     - 2.25
+   * - ``u_lerp_tree.g_stage[0]``
+     - 180
+     - 99.9%
+     - 99.9%
+     - 0
+     - 1.62
+   * - free ``clk``
+     - 129
+     - 100%
+     - 100%
+     - 11
+     - 1.44
+   * - ``u_tap_crossbar.u_tap_gate``
+     - 128
+     - 99.8%
+     - 99.8%
+     - 0
+     - 1.06
+   * - ``u_fill_path`` write, head, replicated and transit gates
+     - 548
+     - 75.0%
+     - 75.0%
+     - 0
+     - 3.89
+   * - ``u_ray_context_table.u_request_gate``
+     - 157
+     - 49.9%
+     - 49.9%
+     - 140
+     - 0.78
+   * - ``u_gradient.g_stage[0]`` to ``[4]``
+     - 336
+     - 50.0%
+     - 49.2%
+     - 336
+     - 1.55
+   * - Bank write registers (8 gates)
+     - 200
+     - 100%
+     - 100%
+     - 0
+     - 1.74
+
+What the table shows, and what each fix was to save:
+
+* The gating matches the data. Over all gated groups the branch power spent on open edges without
+  a change is 0.37 mW. The two-cycle rhythm wastes no clock edge: every half-rate register sits in
+  a group whose gate opens at half rate already, and the groups open on 99.8% or more of the edges
+  (lerp tree, tap crossbar, read return, issue) carry the fine footprint on one edge and the coarse
+  one on the next, so they hold no half-rate register. So no RTL change has the table behind it,
+  with one small exception: each bank's write register loads once more after a write to clear its
+  enable, so at three fills in four cycles its 24 address and data registers take a quarter of
+  their edges for nothing, about 0.2 mW for the eight banks at the register clock pins' rate. That
+  change is not made (see the README's open items).
+* The leaf buffers are the largest share that the tree can change: 1,740 buffers, all
+  ``sg13g2_buf_8`` but 22 ``sg13g2_buf_16`` (7.53 mW, 31%). The tree builder's H-tree halves each
+  region until it holds eight sinks or fewer, so its 1,300 last buffers drive 6,440 registers, five
+  on average within 50 um, and the 440 above them drive two to eight buffers each. A ``sg13g2_buf_8`` takes 0.041 pJ of internal energy per edge and has an
+  8.6 fF input; ``sg13g2_buf_4`` takes 0.020 pJ and 3.7 fF, ``sg13g2_buf_2`` 0.011 pJ and 2.6 fF.
+  Sizing the last buffers to their load was to save about 3 mW, the branch buffers in
+  ``sg13g2_buf_4`` about 0.8 mW, and merging half-full leaf pairs about 0.3 mW.
+* The trunk and distribution ``sg13g2_buf_16`` repeaters take 0.49 mW; ``sg13g2_buf_8`` was to save
+  about 0.2 mW.
+* Gates far from their sinks: all 184 gate sites sit at their tap, and the large gated groups are
+  open on 75% to 100% of the edges at full load, so moving a gate changes which wire is gated but
+  not the wire that switches at full load. The 82 gate copies cost about 0.33 mW of gate power but
+  keep gated nets from crossing regions; they stay.
+* The register clock pins (10.09 mW) and the wires (3.28 mW) follow from the registers that capture
+  at full load and their spread. Nothing in the tree takes them down.
+
+Each fix was judged on run r10's placement with ``make clock-power-cts`` (full-load estimate of the
+clock tree stage; the balanced ``clk`` branch latencies at the slow corner give the skew the tree
+leaves to the later stages, 0.184 ns in run r10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Full load (mW)
+     - Clock network (mW)
+     - Balanced branches (ns)
+     - Taken
+   * - Run r10's tree
+     - 52.48
+     - 24.71
+     - 2.838 to 3.022
+     - (release 1.2)
+   * - Every tree-builder buffer sized, 0.110 ns
+     - 48.53
+     - 20.77
+     - 3.130 to 3.642
+     - no: latencies spread over 1.2 ns before balancing
+   * - The same, with ``sg13g2_buf_8`` repeaters and clusters of up to 100 um
+     - 48.54
+     - 20.79
+     - 3.196 to 3.845
+     - no: no gain
+   * - Own clustering of each gated net into clusters of eight
+     - 48.94
+     - 21.11
+     - 2.871 to 3.953
+     - no: balancing left 1.08 ns, slew 0.158 ns
+   * - Last buffers sized, 0.110 ns
+     - 49.39
+     - 21.63
+     - 2.868 to 3.025
+     - replaced by the next
+   * - Last buffers sized, 0.125 ns
+     - 49.04
+     - 21.28
+     - 2.873 to 3.025
+     - yes (run r11)
+   * - And the branch buffers sized from ``sg13g2_buf_4``
+     - 48.29
+     - 20.51
+     - 3.125 to 3.430
+     - no: 0.305 ns
+   * - And the tree built in ``sg13g2_buf_4``
+     - 48.31
+     - 20.55
+     - 3.152 to 3.387
+     - yes
+   * - And half-full leaf pairs merged (186)
+     - 48.08
+     - 20.32
+     - 3.152 to 3.388
+     - yes (run r12)
+   * - Last buffers sized, 0.125 ns, and leaf pairs merged
+     - 48.88
+     - 21.11
+     - 2.881 to 3.034
+     - no: the tree in ``sg13g2_buf_4`` gains more
+
+The sizing slew of 0.125 ns at the slow corner stays 10 ps under the tree stage's own slew limit
+(0.135 ns at slow), which is held for sign-off's 150 ps at the typical corner.
+
 Floorplan
 ---------
 
@@ -410,7 +654,10 @@ Timing budget
   from the pin through every buffer to the register, because a buffer that repair or the ECO puts
   at the output spends part of the same budget, which ends at the register's setup. Placement
   puts each register under its pin (see Floorplan). Run r08 gave 21.8 um at most after placement,
-  and run r09 48.9 um at most on its final database.
+  and run r09 48.9 um at most on its final database. In runs r11 and r12 legalization after hold
+  repair and at global route pushed one register of bank 0 from 21 to 57.5 um, the ECO buffered its
+  output, and the wire through the buffer came to 100.9 um. Since then the hold and global route
+  stages lock the read capture registers while they legalize the cells around them.
 * Read return and address broadcast: up to 1.75 mm in one full cycle each, with repeaters.
   From the capture registers under the macros the read data runs mostly on Metal5, and an
   unbuffered net of that length reaches the registers' 0.30 pF output limit. Global-route

@@ -106,7 +106,7 @@ foreach pin $pins {
   incr placed
 }
 puts [format "SRAM inputs: %d diodes, farthest %.1f um from the pin" $placed [ord::dbu_to_microns $farthest]]
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 
@@ -127,7 +127,7 @@ repair_timing -setup -setup_margin 0.4 -skip_last_gasp -max_passes 10
 unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners "after timing repair"

@@ -66,7 +66,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   global_connect
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 }
 
@@ -75,7 +75,7 @@ for {set round 1} {$round <= 3} {incr round} {
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
 # Legalize
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

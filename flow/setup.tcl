@@ -85,3 +85,31 @@ proc repair_setup {margin} {
     repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffering -max_passes 10
   }
 }
+
+# Legalize with the read capture registers held
+# Each read capture register sits under its SRAM output, within the read budget's 50 um of wire. Hold repair puts delay cells in the same strip, and legalization then pushed a capture register of bank 0 from 21 to 57.5 um in runs r11 and r12, so that the ECO buffered it and the wire through the buffer came to 100.9 um. The registers whose D pin an SRAM output drives are locked while the cells around them are legalized.
+proc legalize {} {
+  set held {}
+  foreach sram [[ord::get_db_block] getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+      continue
+    }
+    foreach output [$sram getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set register [$load getInst]
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [$register getPlacementStatus] eq "PLACED"} {
+          $register setPlacementStatus LOCKED
+          lappend held $register
+        }
+      }
+    }
+  }
+  detailed_placement
+  foreach register $held {
+    $register setPlacementStatus PLACED
+  }
+  puts "Legalized with [llength $held] read capture registers held"
+}
