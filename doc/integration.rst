@@ -299,8 +299,9 @@ them back.
      - Final netlist, without and with supply connections
    * - ``vts_slow.spef``, ``vts_fast.spef``
      - Extracted parasitics for the slow and fast corners
-   * - ``vts_func.sdc``, ``vts_shift.sdc``
-     - Constraints of the functional and scan shift modes, each in one file that sources no other
+   * - ``vts_func_slow.sdc``, ``vts_func_fast.sdc``, ``vts_shift_slow.sdc``, ``vts_shift_fast.sdc``
+     - Constraints of the functional and scan shift modes at each corner, each in one file that
+       sources no other
    * - ``reports/timing_MODE_CORNER.rpt``, ``reports/clock_MODE_CORNER.rpt``
      - Timing and clock reports in each mode at each corner
    * - ``readback.txt``
@@ -359,8 +360,12 @@ Each model is read into OpenSTA inside a wrapper with the ports of ``vts.v``, wh
 clock-to-output is taken, and it must time exactly the data ports that the netlist times in that
 mode. The netlist is timed in OpenSTA with each mode's SDC and each corner's SPEF, and its worst
 and total slack must agree with the views' timing report of that mode and corner within 5 ps.
-The reports time the database with the project's constraint files, while the written SDC holds
-one reference register for all port budgets, so port paths can differ by a few picoseconds.
+The reports time the database with the project's constraint files. The port budgets count from
+the clock pin of the register nearest the mean clock arrival, and each corner's SDC names the
+register chosen with that corner's Liberty alone, as sign-off chooses it, as ``-reference_pin``. A
+single SDC for both corners, written from a session with both loaded, named a register 39 ps
+from the slow corner's choice on run r11's block, and the read-back of the shift mode then missed
+the report by that much. Use each corner's SDC with its own model and SPEF.
 
 Endpoint counts
 ~~~~~~~~~~~~~~~

@@ -138,27 +138,31 @@ puts "views: $line"
 # Extract the parasitics
 run_session extract openroad $session_dir/extract.tcl [list VIEWS_DB $database VIEWS_DIR $views_dir]
 
-# Write the constraints of each mode
+# Write the constraints of each mode at each corner
 foreach mode {func shift} {
-  run_session sdc_$mode openroad $session_dir/sdc.tcl [list VIEWS_DB $database VIEWS_DIR $views_dir \
-    FLOW_SDC [dict get $modes $mode] VIEWS_SDC_OUTPUT $views_dir/vts_$mode.sdc]
+  foreach corner {slow fast} {
+    run_session sdc_${mode}_$corner openroad $session_dir/sdc.tcl [list VIEWS_DB $database VIEWS_DIR $views_dir \
+      VIEWS_CORNER $corner FLOW_SDC [dict get $modes $mode] VIEWS_SDC_OUTPUT $views_dir/vts_${mode}_$corner.sdc]
+  }
 }
 
 # Drop the driving cells for the timing models
 # write_timing_model counts the clock port's driving cell into every arc, so each model is written from its mode's constraints without set_driving_cell.
 foreach mode {func shift} {
-  set handle [open $views_dir/vts_$mode.sdc]
-  set lines [split [read $handle] \n]
-  close $handle
-  set model_lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
-  set model_sdc $views_dir/work/vts_${mode}_model.sdc
-  set handle [open $model_sdc w]
-  puts -nonewline $handle [join $model_lines \n]
-  close $handle
-  if {[string first set_driving_cell [join $model_lines \n]] >= 0} {
-    error "views: $model_sdc still sets a driving cell"
+  foreach corner {slow fast} {
+    set handle [open $views_dir/vts_${mode}_$corner.sdc]
+    set lines [split [read $handle] \n]
+    close $handle
+    set model_lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+    set model_sdc $views_dir/work/vts_${mode}_${corner}_model.sdc
+    set handle [open $model_sdc w]
+    puts -nonewline $handle [join $model_lines \n]
+    close $handle
+    if {[string first set_driving_cell [join $model_lines \n]] >= 0} {
+      error "views: $model_sdc still sets a driving cell"
+    }
+    puts "views: $model_sdc written without [expr {[llength $lines] - [llength $model_lines]}] set_driving_cell lines"
   }
-  puts "views: $model_sdc written without [expr {[llength $lines] - [llength $model_lines]}] set_driving_cell lines"
 }
 
 # Write the timing model of each mode at each corner
@@ -166,7 +170,7 @@ foreach mode {func shift} {
 foreach mode {func shift} {
   foreach corner {slow fast} {
     run_session model_${mode}_$corner openroad $session_dir/model.tcl [list VIEWS_NETLIST $views_dir/vts.v \
-      VIEWS_MODE $mode VIEWS_CORNER $corner VIEWS_SDC $views_dir/work/vts_${mode}_model.sdc \
+      VIEWS_MODE $mode VIEWS_CORNER $corner VIEWS_SDC $views_dir/work/vts_${mode}_${corner}_model.sdc \
       VIEWS_SPEF $views_dir/vts_$corner.spef VIEWS_LIBERTY $views_dir/vts_${mode}_$corner.lib]
   }
 }

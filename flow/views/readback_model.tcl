@@ -42,7 +42,7 @@ if {$model_pins != $port_bits} {
 
 # Time the model
 # The clocks of the mode's constraints are propagated through the model's clock tree arcs, and every output is held to both clocks. The arrival at each model output is then its clock-to-output delay from the wrapper's clock port. The paths are reported before any arrival is read, since reading one first crashes OpenSTA.
-set handle [open $views_dir/vts_$mode.sdc]
+set handle [open $views_dir/vts_${mode}_$corner.sdc]
 foreach line [split [read $handle] \n] {
   if {[string match "create_clock *" $line]} {
     eval $line

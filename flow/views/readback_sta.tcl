@@ -6,7 +6,7 @@ source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/slack.tcl
 read_verilog $views_dir/vts.v
 link_design vts
-read_sdc $views_dir/vts_$mode.sdc
+read_sdc $views_dir/vts_${mode}_$corner.sdc
 read_spef $views_dir/vts_$corner.spef
 
 # Add a line to the summary
@@ -25,7 +25,7 @@ foreach clock [all_clocks] {
   }
 }
 if {[llength $ideal] > 0} {
-  error "vts_$mode.sdc leaves clocks [join $ideal {, }] ideal"
+  error "vts_${mode}_$corner.sdc leaves clocks [join $ideal {, }] ideal"
 }
 # Check that every driver without parasitics drives nothing
 # Unused SRAM outputs and unread inputs have no wire, so they stay without parasitics. Any other such driver means that the SPEF and the netlist disagree.
@@ -59,7 +59,7 @@ if {[llength $loaded] > 0} {
 # Report the worst paths
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
-record "OpenSTA, vts.v + vts_$mode.sdc + vts_$corner.spef + $corner Liberty: [llength [get_cells *]] instances,\
+record "OpenSTA, vts.v + vts_${mode}_$corner.sdc + vts_$corner.spef + $corner Liberty: [llength [get_cells *]] instances,\
   $unannotated drivers without parasitics and without loads, clocks [join [lmap clock [all_clocks] {get_name $clock}] {, }] propagated"
 record [slack_summary "$mode $corner"]
 

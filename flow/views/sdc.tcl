@@ -1,15 +1,16 @@
-# Stand-alone constraints of one mode
+# Stand-alone constraints of one mode at one corner
 
-set design_input $::env(VIEWS_DB)
+source [file dirname [info script]]/libraries.tcl
+read_db $::env(VIEWS_DB)
 set ::clock_tree_built 1
-source [file dirname [info script]]/../setup.tcl
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(VIEWS_DIR)/vts_$corner.spef
+foreach sdc_file $::env(FLOW_SDC) {
+  read_sdc $sdc_file
 }
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEWS_DIR)/vts_$corner.spef
 
 # Write the constraints
-# The port budgets were set against the register nearest the mean clock arrival at both corners, so they are written with that register's clock pin as -reference_pin.
+# The port budgets are set against the register nearest the mean clock arrival, which sign-off takes with one corner loaded, so each corner has constraints of its own. The chosen register's clock pin is written as -reference_pin. Taken with both corners loaded, the register nearest the mean at both read 39 ps away from the slow corner's own choice on run r11's block, and the shift mode's worst slack moved by that much.
 set sdc_file $::env(VIEWS_SDC_OUTPUT)
 write_sdc -no_timestamp $sdc_file
 
