@@ -194,7 +194,10 @@ number of buffers between the pin and its gate.
 The bank gates stay beside their SRAM, so that each macro's clock pins branch from the same point
 as the bank's address and capture registers. After the leaf trees are built, the branches are
 balanced. A branch that is early against the 80th percentile of its domain gets ``sg13g2_buf_2``
-padding after its gate, so that the padding is gated too. ``axi_clk`` clocks few registers and has
+padding after its gate, so that the padding is gated too. The SRAM clock branches are not padded
+and stay early: their address and data pins ask 0.7 to 0.95 ns of hold at the slow corner, and an
+early SRAM clock gives the read path the time that it takes from the write path into the SRAM
+(see Clock network power). ``axi_clk`` clocks few registers and has
 one branch from its west pin.
 
 Sign-off limits the slew at every clock pin to 150 ps at the typical corner, which the flow does
@@ -499,7 +502,7 @@ What the table shows, and what each fix was to save:
   with one small exception: each bank's write register loads once more after a write to clear its
   enable, so at three fills in four cycles its 24 address and data registers take a quarter of
   their edges for nothing, about 0.2 mW for the eight banks at the register clock pins' rate. That
-  change is not made (see the README's open items).
+  change was made after run r13 (see RTL freeze).
 * The leaf buffers are the largest share that the tree can change: 1,740 buffers, all
   ``sg13g2_buf_8`` but 22 ``sg13g2_buf_16`` (7.53 mW, 31%). The tree builder's H-tree halves each
   region until it holds eight sinks or fewer, so its 1,300 last buffers drive 6,440 registers, five
@@ -581,6 +584,39 @@ leaves to the later stages, 0.184 ns in run r10):
 
 The sizing slew of 0.125 ns at the slow corner stays 10 ps under the tree stage's own slew limit
 (0.135 ns at slow), which is held for sign-off's 150 ps at the typical corner.
+
+Run r13 built the last tree of the table from its own placement, and its clock tree stage read
+48.08 mW at full load and 20.32 mW in the clock network, the trial's figures. By level (mW at full
+load): trunk 0.12, distribution 0.36, tap buffers 0.86 (77), clock gates 0.89 (218), leaf buffers
+3.75 (1,558), balance buffers 0.60 (329), slew buffers 0.07, free-clock buffers 0.40, register
+clock pins 9.97, wires 3.29. Routing added about 0.6 mW to the estimate in runs r10 and r11, so
+the routed block was expected near 48.7 mW, above the 47.8 mW target. Two further steps were
+judged on that database:
+
+* Repacking the leaves. Of its 1,146 buffers that drive only registers, greedy merging of any two
+  with the same parent or the same buffer two levels up, eight registers at most and 100 um of
+  half perimeter, finds only five more pairs. Re-clustering the registers below each such buffer
+  into full clusters of eight needs 903 buffers at the least, 243 fewer, which at about 2 uW
+  each at full load bounds the saving near 0.5 mW; the own clustering of the table, which did
+  that below each gate, lost more to balancing than it saved.
+* Sizing the data path down where it has slack, outside the clock network
+  (``repair_timing -recover_power``). On all paths with slack it resized 3,110 cells and gave
+  47.76 mW (-0.31 mW), with the estimate's setup TNS going from -0.40 to -21.2 ns, which the later
+  repair would take back; on a fifth of them it resized 125 cells and gave 48.15 mW. Not taken.
+
+* Leaving the SRAM clocks early. Each SRAM clock pin hangs alone on its port gate, so its branch
+  was the shortest and balancing padded it with four to six ``sg13g2_buf_2`` (92 buffers in all).
+  The later clock then cost the hold stage 714 delay cells at the SRAM address and data pins
+  (0.43 mW at full load on run r13's routed block). With the SRAM branches left out of balancing,
+  the hold stage on run r13's placement put 282 cells there, balancing added 270 buffers instead
+  of 346, setup after hold repair was unchanged (-0.152 ns at slow on placement estimates), and
+  the full-load estimate after hold repair fell from 48.87 to 48.27 mW (clock network 20.32 to
+  20.05 mW, SRAM interface 2.61 to 2.28 mW). Taken, with the bank write register change (see RTL
+  freeze), in run r14.
+
+What is left above the target is the register clock pins (9.97 mW, 49% of the clock network) and
+the clock wires (3.29 mW), both set by the registers that capture at full load and by their spread
+over the block.
 
 Floorplan
 ---------
@@ -923,3 +959,11 @@ Changes after the freeze:
        synthesis had merged over the four x units, so one flop drove the partial products of four
        multipliers (0.64 ns clock to output). A trial with one register per unit placed at
        +0.33 ns against -0.25 ns. The function is unchanged.
+   * - Each bank's write address and data registers have a gate of their own, which opens only
+       with a write; the write enable keeps the gate that also opens on the cycle after a write.
+     - The clock network table (see Clock network power): the bank write register gates were open
+       on every edge at full load, because the one gate served the enable, which must load once
+       more to clear, and the 24 address and data bits, which took a quarter of their edges for
+       nothing at three fills in four cycles. Writes at the SRAM pins are unchanged; the address
+       and data pins now hold their last write while the enable is clear. The sign-off
+       command's bench, coverage and mutant checks passed on the change (30 of 30, 20 of 20).

@@ -467,7 +467,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance the branches
-# Each gate, SRAM clock and free branch is one branch. The 80th percentile of the branch latencies in a domain, taken once after the tree is built, is its target, since a branch can be slowed but not sped up. A branch more than half a balance buffer early gets one more buffer after its driver in each round, on the gated side, so that the padding stops with its gate.
+# Each gate and free branch is one branch. The 80th percentile of the branch latencies in a domain, taken once after the tree is built, is its target, since a branch can be slowed but not sped up. A branch more than half a balance buffer early gets one more buffer after its driver in each round, on the gated side, so that the padding stops with its gate.
+# The SRAM clocks are left early. An SRAM's port gate drives its clock pin alone, so its branch is the shortest of all, and padding it to the target took four to six buffers at each pin in run r13. The SRAM's address and data pins ask 0.7 to 0.95 ns of hold at the slow corner, and the padding made the hold stage put 714 delay cells in front of them, 0.43 mW at full load. An early SRAM clock gives the read path, from the SRAM clock to the capture registers, the same time more, and takes it from the write path into the SRAM, which had about 5 ns to spare. At the fast corner the SRAM's clock to output of about 1.8 ns still covers the capture registers' hold.
 proc clock_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -504,6 +505,7 @@ proc branch_latency {inst output} {
 }
 set branches {}
 set latencies [dict create]
+set sram_branches 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     set branch [list $inst CLK GCLK]
@@ -512,10 +514,21 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
+  set sram_clock 1
+  foreach leaf [clock_leaves [[$inst findITerm [lindex $branch 2]] getNet]] {
+    if {![[[$leaf getInst] getMaster] isBlock]} {
+      set sram_clock 0
+    }
+  }
+  if {$sram_clock} {
+    incr sram_branches
+    continue
+  }
   set domain [clock_source [$inst findITerm [lindex $branch 1]]]
   lappend branches [list {*}$branch $domain]
   dict lappend latencies $domain [branch_latency $inst [lindex $branch 2]]
 }
+puts "SRAM clock branches left unbalanced: $sram_branches"
 set targets [dict create]
 dict for {domain values} $latencies {
   set sorted [lsort -real $values]
