@@ -502,7 +502,7 @@ What the table shows, and what each fix was to save:
   with one small exception: each bank's write register loads once more after a write to clear its
   enable, so at three fills in four cycles its 24 address and data registers take a quarter of
   their edges for nothing, about 0.2 mW for the eight banks at the register clock pins' rate. That
-  change was made after run r13 (see RTL freeze).
+  change was tried in run r14 and taken out again (see below).
 * The leaf buffers are the largest share that the tree can change: 1,740 buffers, all
   ``sg13g2_buf_8`` but 22 ``sg13g2_buf_16`` (7.53 mW, 31%). The tree builder's H-tree halves each
   region until it holds eight sinks or fewer, so its 1,300 last buffers drive 6,440 registers, five
@@ -611,8 +611,14 @@ judged on that database:
   the hold stage on run r13's placement put 282 cells there, balancing added 270 buffers instead
   of 346, setup after hold repair was unchanged (-0.152 ns at slow on placement estimates), and
   the full-load estimate after hold repair fell from 48.87 to 48.27 mW (clock network 20.32 to
-  20.05 mW, SRAM interface 2.61 to 2.28 mW). Taken, with the bank write register change (see RTL
-  freeze), in run r14.
+  20.05 mW, SRAM interface 2.61 to 2.28 mW). Taken, in run r15.
+* Run r14 carried that step together with a gate of its own for each bank's write address and data
+  registers, so that they load only with a write. The RTL change moved synthesis and placement:
+  the routed block had 231 gates after copying (218 in run r13), its balanced ``clk`` branches
+  spread over 0.439 ns (0.236 ns), and hold repair added 1,218 buffers (965). Register clock pins
+  fell by 0.21 mW and the SRAM interface by 0.30 mW, but the tree, its wires and the hold buffers
+  rose by more, and the full load came to 48.97 mW against run r13's 48.80 mW. The RTL change was
+  taken out, and run r15 carries the clock change alone on run r13's netlist and placement.
 
 What is left above the target is the register clock pins (9.97 mW, 49% of the clock network) and
 the clock wires (3.29 mW), both set by the registers that capture at full load and by their spread
@@ -959,11 +965,3 @@ Changes after the freeze:
        synthesis had merged over the four x units, so one flop drove the partial products of four
        multipliers (0.64 ns clock to output). A trial with one register per unit placed at
        +0.33 ns against -0.25 ns. The function is unchanged.
-   * - Each bank's write address and data registers have a gate of their own, which opens only
-       with a write; the write enable keeps the gate that also opens on the cycle after a write.
-     - The clock network table (see Clock network power): the bank write register gates were open
-       on every edge at full load, because the one gate served the enable, which must load once
-       more to clear, and the 24 address and data bits, which took a quarter of their edges for
-       nothing at three fills in four cycles. Writes at the SRAM pins are unchanged; the address
-       and data pins now hold their last write while the enable is clear. The sign-off
-       command's bench, coverage and mutant checks passed on the change (30 of 30, 20 of 20).

@@ -16,7 +16,6 @@ module bank (
   logic        write_load;
   logic        write_register_clk;
   logic        write_enable;
-  logic        write_data_clk;
   logic [7:0]  write_address_q;
   logic [15:0] write_data_q;
   logic        write_clk;
@@ -25,8 +24,7 @@ module bank (
   logic        capture_clk;
 
   // Fill-write register
-  // The enable loads once more after a write so that it clears under its gate.
-  // The address and data load only with a write: the SRAM reads them only while the enable is set.
+  // The register loads once more after a write so that its enable clears under the gate.
   assign write_load = write_valid | write_enable;
 
   clock_gate u_write_register_gate (
@@ -44,14 +42,7 @@ module bank (
     end
   end
 
-  clock_gate u_write_data_gate (
-    .clk         (clk),
-    .enable      (write_valid),
-    .test_enable (scan_en),
-    .gated_clk   (write_data_clk)
-  );
-
-  always_ff @(posedge write_data_clk) begin
+  always_ff @(posedge write_register_clk) begin
     write_address_q <= write_address;
     write_data_q <= write_data;
   end
