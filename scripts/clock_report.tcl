@@ -115,6 +115,18 @@ foreach clock {clk axi_clk} {
   lassign [summary [lmap pin [dict get $clock_pins $clock] {latency $pin}]] count mean low high spread
   puts [format "%-34s %6d %7.3f %7.3f %7.3f %7.3f" "$clock, all sinks" $count $mean $low $high [expr {$high - $low}]]
 }
+# The SRAM clocks are not balanced with the registers (see the bank table below), so the registers have a line of their own.
+set register_arrivals {}
+foreach pin [dict get $clock_pins clk] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
+    lappend register_arrivals [latency $pin]
+  }
+}
+if {[llength $register_arrivals] != [llength [dict get $clock_pins clk]] - 2 * [llength $srams]} {
+  error "clk has [llength [dict get $clock_pins clk]] sinks, of which [llength $register_arrivals] registers, and [llength $srams] SRAMs"
+}
+lassign [summary $register_arrivals] count mean low high spread
+puts [format "%-34s %6d %7.3f %7.3f %7.3f %7.3f" "clk, registers" $count $mean $low $high [expr {$high - $low}]]
 
 # Name the sinks that set the skew
 set arrivals [lsort -real -index 0 [lmap pin [dict get $clock_pins clk] {list [latency $pin] [get_full_name $pin]}]]
