@@ -620,9 +620,10 @@ judged on that database:
   rose by more, and the full load came to 48.97 mW against run r13's 48.80 mW. The RTL change was
   taken out, and run r15 carries the clock change alone on run r13's netlist and placement.
 
-What is left above the target is the register clock pins (9.97 mW, 49% of the clock network) and
-the clock wires (3.29 mW), both set by the registers that capture at full load and by their spread
-over the block.
+Run r15 (release 1.3) gave 48.15 mW at full load on the routed block, with 20.02 mW in the clock
+network, 0.35 mW above the 47.8 mW target. What is left above it is mostly the register clock pins
+(9.98 mW, half of the clock network) and the clock wires (3.20 mW), both set by the registers that
+capture at full load and by their spread over the block.
 
 Floorplan
 ---------

@@ -129,3 +129,53 @@ first column.
      - 0
      - 1,244,569
      - 42,508
+   * - `r11 <r11_r12_clock_power.rst>`_
+     - 24d6149
+     - GDS, make signoff (two project checks failed)
+     - +0.488
+     - 0
+     - +0.021
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - `r12 <r11_r12_clock_power.rst>`_
+     - bd27d34
+     - ECO (stopped)
+     - -
+     - -
+     - -
+     - not recorded
+     - -
+     - -
+     - -
+   * - `r13 <r13_clock_tree.rst>`_
+     - 1fdafa5
+     - GDS, make signoff, views, release run
+     - +0.312
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 1,233,639
+     - 42,893
+   * - `r14 <r14_bank_write_gate.rst>`_
+     - 3757b80
+     - GDS, make signoff, views
+     - +0.292
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1,232,204
+     - 42,574
+   * - `r15 <r15_release_1_3.rst>`_
+     - 32b4edc
+     - GDS, make signoff, views, release run
+     - +0.270
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,227,318
+     - 42,364

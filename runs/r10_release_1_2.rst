@@ -8,7 +8,7 @@ The one flow input that changed is a comment in ``flow/setup.tcl``, so every sta
 The bench gained checks, the views gained scan shift models and a layout check, and the project's
 checks gained the exception table and the crossing assertions.
 
-.. image:: routed.png
+.. image:: routed_r10.png
 
 Stage times, in seconds:
 

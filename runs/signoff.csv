@@ -4,16 +4,16 @@ vts,bench_first_sample_latency_cycles,18
 vts,bench_samples_per_kcycle,500
 vts,bench_window_end_ns,48613
 vts,bench_window_start_ns,3237
-vts,cell_area_um2,784405
+vts,cell_area_um2,767154
 vts,core_area_um2,2.15629e+06
 vts,die_area_um2,2.24854e+06
 vts,excepted_endpoints,2262
 vts,exceptions,14
-vts,hold_slack_ns,0.034355
+vts,hold_slack_ns,0.050942
 vts,max_delays_ns,7.52
 vts,period_ns,7.52
-vts,power_mw,67.6917
-vts,setup_slack_ns,0.412782
+vts,power_mw,63.1383
+vts,setup_slack_ns,0.270344
 vts,synth_cells,29090
 vts,timed_endpoints,29398
-vts,wire_length_um,2.53021e+06
+vts,wire_length_um,2.51516e+06
