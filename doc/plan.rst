@@ -360,7 +360,10 @@ clock buffer in a copied table was given a logic cell's name. ``make clock-power
 the routed block (in the sign-off target's checks), and ``make clock-power-cts`` on the clock tree
 stage, where ``scripts/power.py --propagated`` propagates the clocks over the placement estimate.
 On run r10's clock tree stage that estimate read 52.48 mW at full load and 24.71 mW in the clock
-network, against 53.10 and 24.66 mW on the routed block.
+network, against 53.10 and 24.66 mW on the routed block. The windows and the routed-block figures
+are unchanged, and on run r10's final database the script as changed for the option gave 53.104,
+13.187 and 4.298 mW for full, partial and idle load, the figures of release 1.2. Power at the
+clock tree stage leaves out the hold stage's cells, about 0.7 mW at full load in run r13.
 
 Clock network by level on the final database of run r10 (release 1.2), mW:
 
