@@ -71,8 +71,8 @@ database; the others are sign-off's and the clock report's.
 | Idle | 4.30 mW (8.1%) | 3.88 mW (8.1%) |
 | Clock network at full load | 24.66 mW (46% of full load) | 20.02 mW (42%) |
 | Sign-off `power_mw` (cells and SRAM, whole `workload` run) | 67.692 mW | 63.138 mW |
-| `clk` insertion at slow, register mean | 2.564 ns | 2.802 ns |
-| `clk` register skew at slow, typical, fast | 0.504, 0.335, 0.232 ns | 0.536, 0.338, 0.226 ns |
+| `clk` insertion at slow, mean (release 1.2 over all sinks, whose SRAM pins were balanced with the registers; release 1.3 over the registers) | 2.564 ns | 2.802 ns |
+| `clk` skew at slow, typical, fast (the same sinks) | 0.504, 0.335, 0.232 ns | 0.536, 0.338, 0.226 ns |
 | Port register skew at slow (sign-off) | 0.359 ns | 0.257 ns |
 | Setup slack, slow corner | +0.413 ns | +0.270 ns |
 | Hold slack, fast corner | +0.034 ns | +0.051 ns |
@@ -145,9 +145,9 @@ Open:
   into bank 0's SRAM at cumulative ratios of 231.8 and 261.4 against 200 on its GDS. Releases
   1.1 to 1.3 have neither miss.
 - Each SRAM clock pin is driven by its port gate alone since release 1.3. At the slow corner one of
-  them, bank 7's `A_CLK`, reads 0.152 ns of slew on run r15's parasitics, above the 0.150 ns that
-  the flow keeps at slow as a margin; sign-off's limit is 150 ps at the typical corner, where that
-  pin reads 0.098 ns.
+  them, bank 7's `A_CLK`, reads 0.152 ns of slew on run r15's parasitics, the only clock pin over
+  0.150 ns there. The tree stage holds clock pins to 0.135 ns at slow on placement estimates as a
+  margin for sign-off's limit of 150 ps at the typical corner, where that pin reads 0.098 ns.
 - Sign-off holds `scan_en` and `test_mode` constant in both modes and does not time their
   changes, and the flow times no hold from them. `make test-control-window` times them on the
   final database instead: in run r15 they may change from 1.859 to 6.165 ns after a rising edge of
