@@ -103,13 +103,24 @@ clock-report: final
 	    openroad -no_init -exit scripts/clock_report.tcl || exit 1; \
 	done
 
-# Change window of scan enable and test mode
+# Change window of scan enable and test mode against the limits in the integration notes
+# It is measured on the flow's parasitics and on copies with every resistance and capacitance scaled by 0.88 and by 1.12, which cover sign-off's extraction at each corner.
+WINDOW_DIR = build/checks/test_control_window
+WINDOW_SCALES = 0.88 1.12
 test-control-window: final
-	for corner in slow fast; do \
-	  WINDOW_CORNER=$$corner WINDOW_DB=$(FLOW_BUILD)/final/vts.odb WINDOW_SPEF=$(FLOW_BUILD)/final/vts.spef \
-	  WINDOW_SDC="flow/constraints/func.sdc flow/constraints/interface.sdc" \
-	    openroad -no_init -exit scripts/test_control_window.tcl || exit 1; \
+	mkdir -p $(WINDOW_DIR)
+	for scale in $(WINDOW_SCALES); do \
+	  python3 scripts/scale_spef.py --scale $$scale $(FLOW_BUILD)/final/vts.spef $(WINDOW_DIR)/vts_$$scale.spef || exit 1; \
 	done
+	status=0; \
+	for corner in slow fast; do \
+	  for spef in $(FLOW_BUILD)/final/vts.spef $(foreach scale,$(WINDOW_SCALES),$(WINDOW_DIR)/vts_$(scale).spef); do \
+	    WINDOW_CORNER=$$corner WINDOW_DB=$(FLOW_BUILD)/final/vts.odb WINDOW_SPEF=$$spef WINDOW_SPEF_NOTE=$$(basename $$spef) \
+	    WINDOW_SDC="flow/constraints/func.sdc flow/constraints/interface.sdc" WINDOW_LIMITS_DOC=doc/integration.rst \
+	      openroad -no_init -exit scripts/test_control_window.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Hand-off views of the routed block
 # The views are written again on every call, into an emptied folder, and read back.
@@ -157,13 +168,18 @@ latency-check:
 power-check: place
 	python3 scripts/power.py --odb $(FLOW_BUILD)/place/vts.odb --out build/checks/power_place --threads 3
 
+# Registers of one domain that read a register cleared by the other domain's reset, on the elaborated RTL
+.PHONY: reset-crossing-check
+reset-crossing-check:
+	python3 scripts/reset_crossing.py --out build/checks/reset_crossing
+
 # Register handshake crossings under assertions, on the RTL
 .PHONY: crossing-check
 crossing-check:
 	python3 scripts/crossing_assertions.py --out build/checks/crossing --threads 3
 
 # Continuous integration
-ci: model-test function flow-ci gating-check reset-check latency-check scan-check crossing-check
+ci: model-test function flow-ci gating-check reset-check reset-crossing-check latency-check scan-check crossing-check
 
 # Checks on the routed block
 .PHONY: signoff final-checks scan-final latency-final power-final floorplan-final antenna-final
@@ -211,7 +227,7 @@ exception-check: final
 	  --out build/checks/exception_table/exception_table.rst --work build/checks/exception_table
 	diff -u doc/exception_table.rst build/checks/exception_table/exception_table.rst
 
-final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check views exception-check
+final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check reset-crossing-check views exception-check
 
 # Sign-off
 # The block is rebuilt to GDS, then the sign-off command and the project's checks run on it side by side. The checks' log is printed when both have ended. Every check runs even when one fails, and the target fails if any did.

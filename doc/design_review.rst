@@ -110,9 +110,10 @@ with the change that followed and the run that covers it. Bench runs are named b
        acknowledge could complete the next access with stale data.
      - high
      - The core raises ready only after the register interface has confirmed, through a
-       synchroniser, that it has seen ready low and dropped its request. The core reset also clears
-       the register interface's copy of ready at once.
-     - ``reset_core``
+       synchroniser, that it has seen ready low and dropped its request. The register interface
+       sees the core reset only through its synchronised copy of ready, so a request raised on a
+       copy from before the reset meets the cleared ready and ends in SLVERR.
+     - ``reset_core``; ``make reset-crossing-check``
    * - 15
      - A core reset in mid-traffic can corrupt resident bricks through the SRAM pins, but the plan
        did not declare them lost.

@@ -124,10 +124,8 @@ Resets
 ``rst_n`` resets the core and ``axi_rst_n`` the register interface. Both are active low, assert
 asynchronously and release through a two-stage synchroniser in their own clock domain, so a
 release takes effect on the second rising edge of that domain's clock. Keep both clocks running
-while you release a reset. The core reset also reaches a synchroniser in ``axi_clk``, which clears
-the register interface's copy of the core's ready, so ``axi_clk`` must run when you release
-``rst_n`` too. Drive each reset from a glitch-free source, because any low pulse resets its
-domain.
+while you release a reset. Drive each reset from a glitch-free source, because any low pulse resets
+its domain.
 
 The block does not need the resets released in a given order. At power-up assert both, start both
 clocks, and release them in either order. Then read ``STATUS`` until the read completes with
@@ -145,7 +143,9 @@ Each reset can also be used alone, as the interface specification states (Reset)
    * - ``rst_n`` alone
      - Ray contexts, sample pipeline, output queue, fill queue and every register. Samples in
        flight are dropped and the contents of all four slots become undefined. An access that
-       meets the reset completes with SLVERR and has no effect.
+       meets the reset completes with SLVERR and has no effect, unless its response is presented
+       by the third rising edge of ``axi_clk`` after ``rst_n`` falls: then it may complete with
+       OKAY, applied before the reset.
      - The register interface, which answers every access with SLVERR until the core is ready
    * - ``axi_rst_n`` alone
      - The register interface. A write that the reset interrupts is applied whole or not at all.
@@ -263,7 +263,7 @@ the block's pin, at the functional periods. In run r10 the change window was:
      - 0.109 to 13.902
 
 Change both ports between 1.8 ns and 5.8 ns after a rising edge of ``clk`` at the block's pin,
-and no sooner than 0.3 ns after a rising edge of ``axi_clk``. A change in the first 1.6 ns after a
+and between 0.3 ns and 12.8 ns after a rising edge of ``axi_clk``. A change in the first 1.6 ns after a
 ``clk`` edge reaches scan enable and reset pins before the clock tree has delivered that edge.
 The figures come from the flow's nominal extraction, without sign-off's 12% wire scaling, which
 the rounded limits allow for.

@@ -443,11 +443,15 @@ during a register interface reset.
 A core reset alone clears the ray contexts, the sample pipeline, the output
 queue, the fill queue and every register, drops the samples in flight, and
 leaves the contents of all four slots undefined. The register interface keeps
-running. An access that meets a core reset, or that starts while the core is
-in reset or recovering from it, completes with SLVERR and has no effect. An
-access that completed with OKAY before the core reset took effect was applied
-and was then cleared by the reset. The first access that completes with OKAY
-after a core reset is applied to the reset configuration.
+running and sees the core reset through a synchroniser. Count the rising edges
+of ``axi_clk`` from the fall of ``rst_n``, where an edge at the same instant as
+the fall counts as edge 1. An access whose response is presented
+(``axi_bvalid`` or ``axi_rvalid`` rises) at edge 3 or earlier may complete with
+OKAY: the core applied it before the reset, which then cleared it, and a read
+returns the value from before the reset. Every other access that meets a core
+reset, or that starts while the core is in reset or recovering from it,
+completes with SLVERR and has no effect. The first access that completes with
+OKAY after a core reset is applied to the reset configuration.
 
 A register interface reset alone leaves the core running and its
 configuration intact. A write that it interrupts is applied whole or not at
@@ -459,9 +463,7 @@ where an edge at the same instant as the rise counts as edge 1. In functional
 operation no access transfers on the address or data channels before edge 6,
 because the reset synchroniser takes two edges and the restart another three.
 With ``test_mode`` high the synchroniser is bypassed, and no access transfers
-before edge 4, even for a reset pulse that falls between two edges. The only
-exception is an access that completes with SLVERR because the core is in reset
-or recovering from it.
+before edge 4, even for a reset pulse that falls between two edges.
 
 After either reset ends, the block accepts a transfer on the ports of that
 domain in the first cycle in which it shows ready. You can read

@@ -160,11 +160,12 @@ It is four-phase and idles low. The register interface raises a request after lo
 registers (address, data, strobes, direction, without reset), the core performs the access once
 and raises an acknowledge while it holds the read data stable, and both fall in turn. The core
 side has a ready flop, cleared by the core reset, that it sets only once the request is low and the
-register interface has confirmed through a synchroniser that it has seen ready low. The core reset
-also clears the register interface's synchronised copy of ready at once, through a reset
-synchroniser in ``axi_clk``, so no ready from before a core reset can start an access after it.
-While its copy of ready is low, the register interface answers every access with SLVERR and drops
-its request.
+register interface has confirmed through a synchroniser that it has seen ready low. The register
+interface sees a core reset only through its synchronised copy of ready, which only its own reset
+clears, so all of its registers see the fall at the same edge of ``axi_clk``, at most three edges
+after the reset. A request that it raises on a copy from before the reset meets the core's cleared
+ready flop, so no ready from before a core reset can apply an access after it. While its copy of
+ready is low, the register interface answers every access with SLVERR and drops its request.
 
 The block is one flat level, so its timing is already flat and no budget is split between levels.
 
@@ -768,7 +769,7 @@ Why each group is safe
    * - Group
      - Lines
      - Reason
-   * - ``u_core_reset``, ``u_axi_reset``, ``u_ready_reset`` (``RESET_B``)
+   * - ``u_core_reset``, ``u_axi_reset`` (``RESET_B``)
      - ``interface.sdc`` 60, 62
      - Each reset asserts at once and releases through a synchroniser. At the release edge the
        first stage loads a constant 1 and the second stage loads the first stage's 0, so a

@@ -3,7 +3,6 @@
 module axi_register_port (
   input  logic        axi_clk,
   input  logic        axi_reset_n,
-  input  logic        ready_reset_n,
   input  logic        scan_en,
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -62,17 +61,17 @@ module axi_register_port (
   logic       read_data_clk;
 
   // Synchronize the core handshake
-  // The core reset clears ready_sync at once. No ready from before a core reset is seen after it.
+  // Only the port reset clears these synchronisers, so a core reset reaches the port's logic through ready_sync alone, at one edge.
+  // Both start high after a port reset. An access then waits until the core's acknowledge is seen low, and ready_sync has by then taken the core's ready.
   bit_synchronizer #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_ready_sync (
     .clk   (axi_clk),
-    .rst_n (ready_reset_n),
+    .rst_n (axi_reset_n),
     .d     (core_ready),
     .q     (ready_sync)
   );
 
-  // Start high after a port reset. An access then waits until the core's acknowledge is seen low.
   bit_synchronizer #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (

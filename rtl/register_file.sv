@@ -7,7 +7,6 @@ module register_file #(
   input  logic         rst_n,
   input  logic         axi_clk,
   input  logic         axi_reset_n,
-  input  logic         ready_reset_n,
   input  logic         scan_en,
   input  logic         axi_awvalid,
   output logic         axi_awready,
@@ -86,7 +85,6 @@ module register_file #(
   axi_register_port u_port (
     .axi_clk          (axi_clk),
     .axi_reset_n      (axi_reset_n),
-    .ready_reset_n    (ready_reset_n),
     .scan_en          (scan_en),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),

@@ -44,7 +44,6 @@ module vts #(
 
   logic            core_reset_n;
   logic            axi_reset_n;
-  logic            ready_reset_n;
 
   logic [1:0][3:0] fill_accepted;
   logic [1:0][3:0] fill_written;
@@ -96,15 +95,6 @@ module vts #(
     .reset_out_n (axi_reset_n)
   );
 
-  // Clear the register port's view of core ready on a core reset of any length
-  // It takes rst_n alone. With axi_rst_n as well, the first access after a port reset could meet ready_sync still low and get SLVERR.
-  reset_synchronizer u_ready_reset (
-    .clk         (axi_clk),
-    .reset_in_n  (rst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (ready_reset_n)
-  );
-
   // Registers
   register_file #(
     .CONTEXT_COUNT (CONTEXT_COUNT)
@@ -113,7 +103,6 @@ module vts #(
     .rst_n             (core_reset_n),
     .axi_clk           (axi_clk),
     .axi_reset_n       (axi_reset_n),
-    .ready_reset_n     (ready_reset_n),
     .scan_en           (scan_en),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),

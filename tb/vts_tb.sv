@@ -452,8 +452,6 @@ module vts_tb;
   // A release in the time step of a rising edge counts that edge, so an early transfer is never missed.
   int restart_edges = 1000;
   bit restart_test_mode = 1'b0;
-  bit early_write = 1'b0;
-  bit early_read = 1'b0;
   realtime axi_edge_time = -1.0;
 
   always @(posedge axi_rst_n_pin) begin
@@ -461,27 +459,19 @@ module vts_tb;
     restart_test_mode = test_mode_pin;
   end
 
-  // Allow a transfer before the restart ends only when it is answered with SLVERR
+  // No access transfers before the restart ends, whether the core is ready or not
   function automatic void monitor_restart();
     int first_edge = restart_test_mode ? RESTART_EDGES_TEST : RESTART_EDGES;
     bit write_fire = (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready);
     bit read_fire = axi_arvalid && axi_arready;
     if (restart_edges < 1000)
       restart_edges++;
-    if ((write_fire || read_fire) && restart_edges < first_edge) begin
-      early_write = early_write | write_fire;
-      early_read = early_read | read_fire;
-    end
-    if (axi_bvalid && axi_bready && early_write) begin
-      if (axi_bresp == RESPONSE_OKAY)
-        report_error($sformatf("write transferred before edge %0d after a register interface reset answered OKAY", first_edge));
-      early_write = 1'b0;
-    end
-    if (axi_rvalid && axi_rready && early_read) begin
-      if (axi_rresp == RESPONSE_OKAY)
-        report_error($sformatf("read transferred before edge %0d after a register interface reset answered OKAY", first_edge));
-      early_read = 1'b0;
-    end
+    if (write_fire && restart_edges < first_edge)
+      report_error($sformatf("write transferred at edge %0d after a register interface reset, before edge %0d",
+                             restart_edges, first_edge));
+    if (read_fire && restart_edges < first_edge)
+      report_error($sformatf("read transferred at edge %0d after a register interface reset, before edge %0d",
+                             restart_edges, first_edge));
     if (trace && restart_edges < 20 && (write_fire || read_fire))
       $display("[%0t] access transferred at edge %0d after a register interface reset (%s)", $time, restart_edges,
                restart_test_mode ? "in test mode" : "in functional operation");
@@ -503,8 +493,6 @@ module vts_tb;
         b_count = 0;
         ar_count = 0;
         r_count = 0;
-        early_write = 1'b0;
-        early_read = 1'b0;
       end else begin
         monitor_restart();
         if (axi_awvalid && axi_awready)

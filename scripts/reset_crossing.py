@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+# Reset crossing check
+
+# Each reset asserts asynchronously. While one domain is in reset alone, the other clock keeps running,
+# so a register of the running domain that reads a register cleared by that reset sees it fall at any
+# moment. Only one register may see such a fall: the first stage of a synchroniser, whose input is the
+# cleared register's output without logic. Any other reader can take the old and the new value at one
+# edge as its neighbours take the other.
+#
+# The check elaborates the RTL in Yosys, flattens it and follows every register bit's data and enable
+# inputs back through the logic to the registers that drive them.
+
+import argparse
+import collections
+import json
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_sim as sim  # noqa: E402
+
+NAME = "reset crossing"
+
+# Each reset port and the clock of the domain that it resets
+RESET_HOME = {"rst_n": "clk", "axi_rst_n": "axi_clk"}
+CLOCKS = {"clk", "axi_clk"}
+
+# Register cells: clock pin, asynchronous pins, data pins
+SEQUENTIAL = {
+    "$dff": ("CLK", (), ("D",)),
+    "$dffe": ("CLK", (), ("D", "EN")),
+    "$adff": ("CLK", ("ARST",), ("D",)),
+    "$adffe": ("CLK", ("ARST",), ("D", "EN")),
+    "$aldff": ("CLK", ("ALOAD", "AD"), ("D",)),
+    "$aldffe": ("CLK", ("ALOAD", "AD"), ("D", "EN")),
+    "$sdff": ("CLK", (), ("D", "SRST")),
+    "$sdffe": ("CLK", (), ("D", "SRST", "EN")),
+    "$sdffce": ("CLK", (), ("D", "SRST", "EN")),
+    "$dffsr": ("CLK", ("SET", "CLR"), ("D",)),
+    "$dffsre": ("CLK", ("SET", "CLR"), ("D", "EN")),
+    "$dlatch": ("EN", (), ("D",)),
+    "$adlatch": ("EN", ("ARST",), ("D",)),
+    "$dlatchsr": ("EN", ("SET", "CLR"), ("D",)),
+}
+
+# Logic cells whose output bit i depends only on input bit i of each operand
+BITWISE = {"$not", "$pos", "$and", "$or", "$xor", "$xnor", "$bwmux"}
+# Logic cells whose outputs may depend on every input bit
+WHOLE = {"$neg", "$reduce_and", "$reduce_or", "$reduce_xor", "$reduce_xnor", "$reduce_bool", "$logic_not",
+         "$logic_and", "$logic_or", "$shl", "$shr", "$sshl", "$sshr", "$shift", "$shiftx", "$lt", "$le", "$eq",
+         "$ne", "$eqx", "$nex", "$ge", "$gt", "$add", "$sub", "$mul", "$div", "$mod", "$divfloor", "$modfloor",
+         "$pow", "$bmux", "$demux", "$pmux", "$mux"}
+
+# The SRAM macro, a register array clocked on its write and read clocks
+SRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+
+class Netlist:
+    def __init__(self, module):
+        self.cells = module["cells"]
+        self.names = {}
+        for name, net in module["netnames"].items():
+            for index, bit in enumerate(net["bits"]):
+                if isinstance(bit, int) and (bit not in self.names or (self.names[bit].startswith("$")
+                                                                     and not name.startswith("$"))):
+                    self.names[bit] = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+        self.ports = {}
+        for name, port in module["ports"].items():
+            for bit in port["bits"]:
+                if isinstance(bit, int) and port["direction"] == "input":
+                    self.ports[bit] = name
+        # The logic cell or register that drives each bit
+        self.logic = {}
+        self.register_output = {}
+        for cell_name, cell in self.cells.items():
+            kind = cell["type"]
+            if kind in SEQUENTIAL:
+                for index, bit in enumerate(cell["connections"]["Q"]):
+                    if isinstance(bit, int):
+                        self.register_output[bit] = (cell_name, index)
+            elif kind == SRAM:
+                directions = cell.get("port_directions")
+                if not directions:
+                    raise sim.CheckError(f"{cell_name} ({kind}) has no port directions")
+                for port, bits in cell["connections"].items():
+                    if directions[port] == "output":
+                        for bit in bits:
+                            if isinstance(bit, int):
+                                self.register_output[bit] = (cell_name, 0)
+            elif kind in BITWISE or kind in WHOLE:
+                for bit_index, bit in enumerate(cell["connections"]["Y"]):
+                    if isinstance(bit, int):
+                        self.logic[bit] = (cell_name, bit_index)
+            else:
+                raise sim.CheckError(f"cell {cell_name} of type {kind} is not understood")
+
+    def name(self, bit):
+        return self.names.get(bit, f"bit {bit}")
+
+    def logic_inputs(self, cell_name, bit_index):
+        # The input bits on which one output bit of a logic cell depends
+        cell = self.cells[cell_name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        if kind in BITWISE:
+            signed = int(str(cell["parameters"].get("A_SIGNED", "0")), 2)
+            result = []
+            for port in ("A", "B", "S"):
+                if port not in connections:
+                    continue
+                bits = connections[port]
+                if kind == "$bwmux" or port != "S":
+                    if bit_index < len(bits):
+                        result.append(bits[bit_index])
+                    elif bits and signed:
+                        result.append(bits[-1])
+                else:
+                    result.extend(bits)
+            return result
+        if kind == "$mux":
+            return [connections["A"][bit_index], connections["B"][bit_index]] + connections["S"]
+        result = []
+        for port, bits in connections.items():
+            if port != "Y":
+                result.extend(bits)
+        return result
+
+    def trace(self, bits):
+        # Follow bits back through logic to registers and input ports
+        registers = set()
+        ports = set()
+        seen = set()
+        stack = [bit for bit in bits if isinstance(bit, int)]
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in self.register_output:
+                registers.add(self.register_output[bit])
+            elif bit in self.ports:
+                ports.add(self.ports[bit])
+            elif bit in self.logic:
+                stack.extend(b for b in self.logic_inputs(*self.logic[bit]) if isinstance(b, int))
+            else:
+                raise sim.CheckError(f"{self.name(bit)} has no driver")
+        return registers, ports
+
+
+def elaborate(args, out_dir):
+    # Elaborate and flatten the RTL, with the clock gate's model and the SRAM as an empty box
+    design = sim.read_design()
+    rtl = [os.path.join(sim.ROOT, path) for path in design["files"]]
+    for replacement in args.replace:
+        sim.need_file(replacement, "replacement")
+        matches = [i for i, path in enumerate(rtl) if os.path.basename(path) == os.path.basename(replacement)]
+        if len(matches) != 1:
+            raise sim.CheckError(f"{replacement} replaces no RTL file")
+        rtl[matches[0]] = os.path.abspath(replacement)
+        sim.say(NAME, f"{os.path.basename(replacement)} taken from {replacement}")
+    sources = [sim.need_file(sim.GATE_MODEL, "clock gate model")]
+    sources += [sim.need_file(path, "RTL file") for path in rtl]
+    netlist = os.path.join(out_dir, "vts.json")
+    if os.path.exists(netlist):
+        os.remove(netlist)
+    commands = (f"read_liberty -lib {sim.pdk_file(sim.SRAM_LIB)}; read_slang --top {design['top']} "
+                + " ".join(sources) + f"; hierarchy -top {design['top']}; proc; flatten; memory; opt_clean; "
+                f"stat; write_json {netlist}")
+    sim.run(NAME, ["yosys", "-p", commands], os.path.join(out_dir, "yosys.log"))
+    with open(sim.need_file(netlist, "elaborated netlist")) as handle:
+        modules = json.load(handle)["modules"]
+    if design["top"] not in modules:
+        raise sim.CheckError(f"the elaborated netlist has no module {design['top']}")
+    return Netlist(modules[design["top"]])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check that no register of a running clock domain reads a "
+                                                 "register that the other domain's reset clears, except through "
+                                                 "a synchroniser's first stage.")
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE",
+                        help="use FILE in place of the RTL file of the same name")
+    parser.add_argument("--out", default="build/checks/reset_crossing", help="build folder")
+    args = parser.parse_args()
+    start = time.monotonic()
+
+    try:
+        sim.need_tool("yosys")
+        os.makedirs(args.out, exist_ok=True)
+        netlist = elaborate(args, args.out)
+
+        # The registers: one element per bit, or one per SRAM macro
+        elements = {}
+        for cell_name, cell in netlist.cells.items():
+            kind = cell["type"]
+            connections = cell["connections"]
+            if kind in SEQUENTIAL:
+                clock_pin, async_pins, data_pins = SEQUENTIAL[kind]
+                shared = [bit for pin in data_pins if pin != "D" for bit in connections[pin]]
+                asynchronous = [bit for pin in async_pins for bit in connections[pin]]
+                for index, bit in enumerate(connections["Q"]):
+                    elements[(cell_name, index)] = {
+                        "name": netlist.name(bit) if isinstance(bit, int) else f"{cell_name}[{index}]",
+                        "clock": connections[clock_pin], "async": asynchronous,
+                        "data": [connections["D"][index]] + shared, "d": connections["D"][index],
+                        "enable": bool(shared) or "latch" in kind}
+            elif kind == SRAM:
+                directions = cell["port_directions"]
+                clock = [bit for port, bits in connections.items() if port.endswith("_CLK") for bit in bits]
+                data = [bit for port, bits in connections.items()
+                        if directions[port] == "input" and not port.endswith("_CLK") for bit in bits]
+                elements[(cell_name, 0)] = {"name": cell_name, "clock": clock, "async": [], "data": data,
+                                            "d": None, "enable": True}
+        if not elements:
+            raise sim.CheckError("the elaborated netlist has no registers")
+
+        # The clock of each register
+        for key, element in elements.items():
+            registers, ports = netlist.trace(element["clock"])
+            clocks = ports & CLOCKS
+            if len(clocks) != 1:
+                raise sim.CheckError(f"{element['name']} is clocked from {sorted(clocks) or 'no clock port'}")
+            element["domain"] = clocks.pop()
+
+        # The resets that clear each register, also through the stages of a reset synchroniser
+        resets = {}
+
+        def reset_of(key, path=()):
+            if key in resets:
+                return resets[key]
+            if key in path:
+                raise sim.CheckError(f"the reset of {elements[key]['name']} depends on itself")
+            registers, ports = netlist.trace(elements[key]["async"])
+            result = set(ports) & set(RESET_HOME)
+            for register in registers:
+                result |= reset_of(register, path + (key,))
+            resets[key] = frozenset(result)
+            return resets[key]
+
+        for key in elements:
+            reset_of(key)
+        cleared = collections.Counter(reset for key in elements for reset in resets[key])
+        for reset in RESET_HOME:
+            if cleared[reset] == 0:
+                raise sim.CheckError(f"no register is cleared by {reset}")
+            sim.say(NAME, f"{cleared[reset]} register bits cleared by {reset}")
+
+        # Every register of a running domain that reads a register cleared by the other domain's reset
+        violations = []
+        first_stages = []
+        for key, element in sorted(elements.items(), key=lambda item: item[1]["name"]):
+            sources, _ = netlist.trace(element["data"])
+            for source in sorted(sources):
+                for reset in sorted(resets[source] - resets[key]):
+                    if element["domain"] == RESET_HOME[reset]:
+                        continue
+                    source_element = elements[source]
+                    direct = (not element["enable"] and element["d"] in netlist.register_output
+                              and netlist.register_output[element["d"]] == source
+                              and source_element["domain"] != element["domain"])
+                    line = f"{element['name']} ({element['domain']}) reads {source_element['name']}, cleared by {reset}"
+                    if direct:
+                        first_stages.append(line)
+                    else:
+                        violations.append(line)
+    except sim.CheckError as error:
+        sim.fail(NAME, str(error))
+
+    print(f"reset crossing: {len(elements)} register bits and macros, {len(first_stages)} synchroniser first "
+          f"stages, {time.monotonic() - start:.0f} s", flush=True)
+    for line in first_stages:
+        print(f"  first stage: {line}")
+    if not first_stages:
+        print(f"FAIL {NAME}: no synchroniser first stage found, so the trace read nothing across the resets",
+              flush=True)
+        return 1
+    if violations:
+        for line in violations:
+            print(f"  READ ACROSS RESET: {line}")
+        print(f"FAIL {NAME}: {len(violations)} register bits of a running domain read a register that the other "
+              f"domain's reset clears asynchronously", flush=True)
+        return 1
+    print(f"PASS {NAME}: each register cleared by one domain's reset is read in the other domain only by a "
+          f"synchroniser's first stage", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
