@@ -73,7 +73,9 @@ Clocks
 The block treats ``clk`` and ``axi_clk`` as asynchronous and needs no phase relation between
 them. ``axi_clk`` comes from a divider outside the block, so you must bring the divided clock
 itself to the ``axi_clk`` pin and time the AXI4-Lite signals against that pin's clock, not against
-``clk``. Declare the two clocks asynchronous in the chip's constraints.
+``clk``. Declare the two clocks asynchronous in the chip's constraints. You can stop either clock
+low while no register access is in flight, and ``clk`` only while no descriptor, fill beat or
+sample is in the block.
 
 Each clock has its own tree inside the block. In run r10 the ``clk`` tree had a mean insertion
 delay of 2.56 ns at the slow corner and 1.17 ns at the fast corner. The Liberty views carry these

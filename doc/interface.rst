@@ -248,7 +248,8 @@ position 2j, so a fine position p is coarse position p / 2.
 You fill a brick with 64 transfers on the fill port, one 2 x 2 x 2 miniblock
 each, with miniblock (0, 0, 0) first. Every slot must be filled completely
 after a core reset and before a ray uses it, because a core reset leaves the
-memory contents undefined.
+memory contents undefined. Once a slot is filled, you can write any of its
+miniblocks again, and each is replicated with the slot's active flags.
 
 Edge replication. Where a slot's face clamp flag for an axis is set, a
 miniblock at position 3 along that axis has its voxels at local coordinate 7
@@ -304,8 +305,8 @@ The reference model in ``model/`` computes every sample bit for bit.
 Throughput and latency
 ----------------------
 
-The block issues one sample every two cycles while it has a live segment whose
-buffer is ready and room in its output queue. It keeps that rate with one
+The block issues one sample every two cycles while a ray context holds a live
+segment whose buffer is ready and it has room in its output queue. It keeps that rate with one
 segment or many, so the sustained rate is 500 samples per 1000 cycles while
 descriptors arrive ahead of need and ``sample_ready`` stays high.
 
@@ -324,9 +325,11 @@ Registers
 ---------
 
 The registers are reached over AXI4-Lite on ``axi_clk``, with 32-bit data and
-an 8-bit byte address. Access is by whole words, and ``axi_wstrb`` selects the
-bytes that a write changes. Reserved bits read as zero. An address with no
-register reads as zero and ignores writes, with an OKAY response.
+an 8-bit byte address. Access is by whole words: address bits 1:0 are ignored,
+and ``axi_wstrb`` selects the bytes that a write changes. Reserved bits read as
+zero. An address with no register reads as zero and ignores writes, with an
+OKAY response. A write to a read-only register is ignored, with an OKAY
+response.
 
 .. list-table::
    :header-rows: 1
@@ -368,11 +371,12 @@ register reads as zero and ignores writes, with an OKAY response.
      - read
      - Active origin z and face clamp flags of slot s, as in ``ORIGIN_Z``
 
-Every register resets to zero on a core reset.
+Every register resets to zero on a core reset, except ``STATUS`` 11:8, which
+always reads the number of ray contexts.
 
 The block serves one access at a time. When a read and a write are both
-waiting, the write is served first. A write is taken once both its address
-and its data are valid.
+waiting, the write is served first. A write waits only once both its address
+and its data are valid, so a read is served while a write lacks either.
 
 Configuring a slot
 ~~~~~~~~~~~~~~~~~~
@@ -381,15 +385,15 @@ The registers at 0x00 to 0x0C are a staging copy. To set up a slot, write
 them, then write the slot's number to ``SLOT_COMMIT``. The commit copies the
 staging registers into the slot's committed copy and marks the slot
 committed. The committed copy becomes the slot's active configuration when
-the next fill transfer for that slot with miniblock (0, 0, 0) leaves the fill
-queue, which it does once every descriptor accepted before it on the same
+a fill transfer for that slot with miniblock (0, 0, 0) next leaves the fill
+queue, even one that transferred before the commit, which it does once every descriptor accepted before it on the same
 buffer has finished reading. That transfer and every later one of the brick
 are replicated with the new face clamp flags.
 
 A ray therefore samples with the configuration that the fills accepted before
-it established, whatever you write to the registers while it is live. A
-commit that follows an earlier commit of the same slot before its miniblock
-(0, 0, 0) arrives replaces it. Writes to the staging registers after a commit
+it established, whatever you write to the staging registers while it is live.
+A commit that follows an earlier commit of the same slot before its miniblock
+(0, 0, 0) leaves the fill queue replaces it. Writes to the staging registers after a commit
 do not change the committed copy. A write to ``SLOT_COMMIT`` commits only when
 its strobe for byte 0 is set. A commit that lands in the same cycle as the
 activation of that slot stays committed for the next miniblock (0, 0, 0), and
@@ -413,8 +417,10 @@ the older of the two.
   descriptor for that buffer has finished reading, and ``fill_ready`` falls
   while the queue is full. Fill beats for a buffer with no older descriptor
   proceed at one per cycle.
-* A descriptor waits, without holding up other segments, until every older
-  fill beat for its buffer has been written.
+* A descriptor takes a free ray context in order of transfer and waits there,
+  without holding up the other contexts, until every older fill beat for its
+  buffer has been written. While every context is taken, later descriptors
+  wait in the input stage.
 * Fill beats are written in the order of their transfer.
 
 The fill queue holds two beats and serves them in order, so a beat for one
@@ -441,7 +447,8 @@ while the logic behind it is in reset: ``ray_ready``, ``fill_ready`` and
 during a register interface reset.
 
 A core reset alone clears the ray contexts, the sample pipeline, the output
-queue, the fill queue and every register, drops the samples in flight, and
+queue, the fill queue, every register and each slot's committed and active
+configuration, volume size included, drops the samples in flight, and
 leaves the contents of all four slots undefined. The register interface keeps
 running and sees the core reset through a synchroniser. Count the rising edges
 of ``axi_clk`` from the fall of ``rst_n``, where an edge at the same instant as

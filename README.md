@@ -156,9 +156,13 @@ Open:
   the register file's nine clock-gate enables can't glitch from a changing hold register was
   checked once in a timer session and is not a committed check.
 - Built with Verilator's random initial values (`+verilator+rand+reset+2`), the bench's `config`
-  run fails on the RTL for some seeds, with registers reading random values after reset. The
-  cause is not confirmed (runs/r10_release_1_2.rst). Sign-off's RTL runs do not use that option,
-  and its netlist runs from random values pass.
+  run fails on the RTL for some seeds, with registers reading random values after reset. Two-state
+  simulation applies an asynchronous clear only at an edge of the reset net. When the core reset
+  synchroniser's stages start at 0, `rst_n` asserted before `clk` runs gives the registers behind
+  it no edge, and those registers sit behind clock gates that stay closed in reset, so they keep
+  their random start values. Silicon and four-state simulation clear them by level, so the RTL
+  needs no change. Sign-off's RTL runs do not use that option, and its netlist runs from random
+  values pass.
 
 ## Using the repository
 
