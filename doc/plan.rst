@@ -917,8 +917,11 @@ contents on a core reset. The runs, each selected by ``+test=NAME``:
 
 The sign-off command runs the bench on the RTL and on the netlists, and counts the mutants it
 catches. The project's own scripts cover what the command does not measure: the clock-gating share
-(``scripts/clock_gating_share.py``), and the floorplan and scan targets
-(``scripts/check_floorplan.py``).
+(``scripts/clock_gating_share.py``), the floorplan and scan targets
+(``scripts/check_floorplan.py``), and the resets' crossings (``scripts/reset_crossing.py``). Each
+reset asserts asynchronously while the other domain keeps running, so that script elaborates the
+RTL and fails where a register of one clock reads a register that the other domain's reset
+clears, other than through a synchroniser's first stage.
 
 The scripts simulate with the testbench's own models: the SRAM model
 (``tb/RM_IHPSG13_2P_256x16_c2_bm_bist.sv``, which the sign-off configuration also names) in the
@@ -970,3 +973,14 @@ Changes after the freeze:
        synthesis had merged over the four x units, so one flop drove the partial products of four
        multipliers (0.64 ns clock to output). A trial with one register per unit placed at
        +0.33 ns against -0.25 ns. The function is unchanged.
+   * - The register interface's copy of core ready (``u_port.u_ready_sync``) is cleared, to 1, by
+       the register interface reset alone, like the acknowledge synchroniser, and the reset
+       synchroniser that cleared it from ``rst_n`` is gone. A core reset reaches the register
+       interface through the core's ready flop and that synchroniser only.
+     - The copy fell asynchronously on ``rst_n`` while about a dozen ``axi_clk`` registers that
+       ``rst_n`` does not clear read it, so a fall inside their capture window could leave the
+       interface without a response for ever, or answering SLVERR for ever.
+       ``make reset-crossing-check`` fails on the earlier RTL with 47 register bits reading it.
+       With both synchronisers high after a register interface reset, no access transfers before
+       the restart ends even while the core is in reset, and the bench now fails any earlier
+       transfer; on the earlier RTL every bench run fails at power-up.

@@ -169,7 +169,7 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, the
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
-four-state reset, latency and scan shift checks, and the crossing assertions. On a clean clone
+four-state reset, reset crossing, latency and scan shift checks, and the crossing assertions. On a clean clone
 of commits 3757b80 and ed409cb it took 8.5 and 7.6 minutes on 8 threads, on the machine of runs
 r13 to r15.
 
@@ -189,9 +189,10 @@ another run on the same machine.
 | `make scan-final`, `latency-final`, `power-final`, `floorplan-final`, `clock-report` | The same checks, and the clock report at three corners, on the routed block |
 | `make clock-power-final` | The clock network's power by level and by register group on the routed block, from `power-final`'s activity |
 | `make power-cts`, `clock-power-cts` | The power figures and the clock network's split on the clock tree stage, with clocks propagated over placement estimates, for judging a tree before routing |
-| `make test-control-window` | The time after a clock edge in which `scan_en` and `test_mode` may change, at slow and fast, on the routed block |
+| `make test-control-window` | The time after a clock edge in which `scan_en` and `test_mode` may change, at slow and fast, on the routed block with its parasitics as extracted and scaled by 0.88 and 1.12; fails unless the integration notes' limits lie inside it |
 | `make antenna-final` | The kit's antenna rules on the final GDS, with a diode or junction counted only where it joins the net |
 | `make views` | Hand-off views of the routed block in `build/views/`, with their timing reports and read-back |
+| `make reset-crossing-check` | Fails where a register of one clock reads a register that the other domain's reset clears, other than through a synchroniser's first stage, on the elaborated RTL |
 | `make crossing-check` | The testbench on the RTL with assertions that the register handshake's held data stays still while the other clock may load it |
 | `make exception-table`, `exception-check` | Write the table of timing exceptions by endpoint group (`doc/exception_table.rst`) from the routed block, or compare the committed table with it |
 | `make ci` | The test command |
