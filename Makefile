@@ -49,9 +49,10 @@ pdn: floorplan
 # Global and detailed placement with repair
 place: pdn
 	$(STAGE) place --dir $(FLOW_BUILD)/place \
-	  --inputs $(FLOW_BUILD)/pdn/stamp $(FLOW_SCRIPTS) flow/place.tcl $(FLOW_SDC) \
+	  --inputs $(FLOW_BUILD)/pdn/stamp $(FLOW_SCRIPTS) flow/place.tcl flow/place_repair.tcl $(FLOW_SDC) \
 	  --outputs $(FLOW_BUILD)/place/vts.odb $(FLOW_BUILD)/place/vts.png $(OPENROAD_CHECKS) \
-	  "FLOW_INPUT=$(FLOW_BUILD)/pdn/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/place/vts.odb $(OPENROAD) flow/place.tcl"
+	  "FLOW_INPUT=$(FLOW_BUILD)/pdn/vts.odb FLOW_OUTPUT=$(FLOW_BUILD)/place/stitched.odb $(OPENROAD) flow/place.tcl \
+	    && FLOW_INPUT=$(FLOW_BUILD)/place/stitched.odb FLOW_OUTPUT=$(FLOW_BUILD)/place/vts.odb $(OPENROAD) flow/place_repair.tcl"
 
 # Clock tree, setup repair and legalization
 cts: place
