@@ -249,7 +249,9 @@ scan shift at chip level with the ``shift`` Liberty models (Views, Timing models
 
 Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode and does not time their
 changes. ``make test-control-window`` times them as inputs that change at a rising clock edge at
-the block's pin, at the functional periods. In run r10 the change window was:
+the block's pin, at the functional periods, with the flow's parasitics and with copies in which
+every resistance and capacitance is scaled by 0.88 and by 1.12, which covers sign-off's own
+extraction at each corner. In run r16 the change window, where all three allow a change, was:
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +260,17 @@ the block's pin, at the functional periods. In run r10 the change window was:
      - Slow corner (ns after the edge)
      - Fast corner (ns after the edge)
    * - ``clk``
-     - 1.632 to 5.969
-     - 0.845 to 6.802
+     - 2.277 to 6.325
+     - 1.108 to 6.923
    * - ``axi_clk``
-     - 0.167 to 12.815
-     - 0.109 to 13.902
+     - 0.211 to 12.970
+     - 0.134 to 13.979
 
-Change both ports between 1.8 ns and 5.8 ns after a rising edge of ``clk`` at the block's pin,
-and between 0.3 ns and 12.8 ns after a rising edge of ``axi_clk``. A change in the first 1.6 ns after a
-``clk`` edge reaches scan enable and reset pins before the clock tree has delivered that edge.
-The figures come from the flow's nominal extraction, without sign-off's 12% wire scaling, which
-the rounded limits allow for.
+Change both ports between 2.3 ns and 6.3 ns after a rising edge of ``clk`` at the block's pin,
+and between 0.3 ns and 12.9 ns after a rising edge of ``axi_clk``. A sooner change reaches scan
+enable and reset pins before the clock tree has delivered that edge, and a later one misses the
+next edge's setup. ``make test-control-window`` fails unless these limits lie inside the window at
+both corners with each of the three sets of parasitics.
 
 The SRAM macros are not on the chains. The wrapper ties every BIST input of each macro low
 (``A_BIST_*`` and ``B_BIST_*``, enables, clocks, address, data and masks), sets ``A_DLY`` and
