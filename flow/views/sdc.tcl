@@ -2,12 +2,13 @@
 
 source [file dirname [info script]]/libraries.tcl
 read_db $::env(VIEWS_DB)
+# The parasitics come before the constraints, as in sign-off, because the port budgets take the register nearest the mean clock arrival when the constraints are read.
+read_spef $::env(VIEWS_DIR)/vts_$corner.spef
 set ::clock_tree_built 1
 foreach sdc_file $::env(FLOW_SDC) {
   read_sdc $sdc_file
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEWS_DIR)/vts_$corner.spef
 
 # Write the constraints
 # The port budgets are set against the register nearest the mean clock arrival, which sign-off takes with one corner loaded, so each corner has constraints of its own. The chosen register's clock pin is written as -reference_pin. Taken with both corners loaded, the register nearest the mean at both read 39 ps away from the slow corner's own choice on run r11's block, and the shift mode's worst slack moved by that much.

@@ -5,12 +5,13 @@ set report $::env(VIEWS_REPORT)
 source [file dirname [info script]]/libraries.tcl
 source [file dirname [info script]]/slack.tcl
 read_db $::env(VIEWS_DB)
+# The parasitics come before the constraints, as in sign-off, because the port budgets take the register nearest the mean clock arrival when the constraints are read.
+read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 foreach sdc_file $::env(VIEWS_SDC) {
   read_sdc $sdc_file
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEWS_SPEF)
 
 # Name what was read
 set handle [open $report w]
