@@ -43,9 +43,10 @@ Each signal pin of the abstract carries the antenna values of what it reaches in
 the gate area of the cell inputs on its net (``ANTENNAGATEAREA``), the diffusion area of its
 driver and diodes (``ANTENNADIFFAREA``) and the routed metal area on each layer
 (``ANTENNAPARTIALMETALAREA``). A chip-level antenna check needs them to see the block's gates
-behind a pin. In run r09 each connected input drives one cell, a hold delay cell (311 inputs) or
-a buffer (32), with a gate area of at most 1.45 um2 (``clk``), and the 12 unread inputs reach
-none.
+behind a pin. In run r16 each connected input drives a hold delay cell (309 inputs), a buffer
+(31), the first buffer of its clock tree (``clk`` and ``axi_clk``), or, for ``scan_en``, two
+buffers beside an antenna diode. The gate area is at most 1.45 um2 (``clk`` and ``axi_clk``), and
+the 12 unread inputs reach none.
 
 .. include:: pin_table.rst
    :start-after: .. begin signal pins
@@ -77,8 +78,8 @@ itself to the ``axi_clk`` pin and time the AXI4-Lite signals against that pin's 
 low while no register access is in flight, and ``clk`` only while no descriptor, fill beat or
 sample is in the block.
 
-Each clock has its own tree inside the block. In run r10 the ``clk`` tree had a mean insertion
-delay of 2.56 ns at the slow corner and 1.17 ns at the fast corner. The Liberty views carry these
+Each clock has its own tree inside the block. In run r16 the ``clk`` tree had a mean insertion
+delay at the registers of 2.87 ns at the slow corner and 1.29 ns at the fast corner. The Liberty views carry these
 delays in their port arcs. The port budgets below count from the mean clock arrival at the
 block's registers, so a chip register that talks to a port gains or loses the difference between
 its own clock arrival and that mean.
@@ -87,7 +88,7 @@ Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every crossing is inside the block, where sign-off's crossing check covers it (passed in run
-r10). None of them needs a constraint at chip level beyond the asynchronous clock groups.
+r16). None of them needs a constraint at chip level beyond the asynchronous clock groups.
 
 .. list-table::
    :header-rows: 1
@@ -221,14 +222,14 @@ straps in via stacks under them. Over the SRAM row, Metal5 straps (2 um wide at 
 join the macros' Metal4 supply pins to TopMetal1.
 
 The static drop inside the block must stay within 3% of the supply on each rail, at sign-off's
-workload power, fed at the TopMetal1 pins. In run r10 sign-off measured 0.152% on VDD and
-0.137% on VSS (1.82 mV and 1.65 mV). The chip's grid drop up to the straps adds to the block's
+workload power, fed at the TopMetal1 pins. In run r16 sign-off measured 0.136% on VDD and
+0.150% on VSS (1.63 mV and 1.80 mV). The chip's grid drop up to the straps adds to the block's
 own, so the chip may use up to 2.85% of the supply for its own grid ahead of the block's
 TopMetal1 pins before the 3% budget is spent.
 
 The plan gives the block's power at the typical corner (Implementation plan, Power). For the
 chip's supply budget, use sign-off's figure, which adds the SRAM macros to the standard cells and
-averages over the whole full-load testbench run: 67.69 mW in run r10.
+averages over the whole full-load testbench run: 63.75 mW in run r16.
 
 Scan test
 ---------
@@ -324,7 +325,7 @@ A model holds its mode's case analysis. Use the ``func`` models for functional t
 ``scan_en`` and ``test_mode`` low. Use the ``shift`` models to close scan shift at chip level, with
 both clocks at 20 ns and ``scan_en`` and ``test_mode`` high. In neither model do ``scan_en`` and
 ``test_mode`` have a timing arc, so their changes are timed as described under Scan test. The
-longest clock-to-output delay of each model, read back in OpenSTA, was (run r10):
+longest clock-to-output delay of each model, read back in OpenSTA, was (run r16):
 
 .. list-table::
    :header-rows: 1
@@ -333,17 +334,17 @@ longest clock-to-output delay of each model, read back in OpenSTA, was (run r10)
      - Slow corner
      - Fast corner
    * - ``func``
-     - 4.106 ns at ``scan_out[4]``
-     - 1.704 ns at ``scan_out[4]``
+     - 4.673 ns at ``scan_out[4]``
+     - 1.900 ns at ``scan_out[4]``
    * - ``shift``
-     - 4.106 ns at ``scan_out[4]``
-     - 1.704 ns at ``scan_out[4]``
+     - 4.673 ns at ``scan_out[4]``
+     - 1.901 ns at ``scan_out[4]``
 
 Every output comes from a register through a buffer, on the same clock tree in both modes, so
-the two modes' models give the same clock-to-output. They differ only in the setup of the
-resets, which ``test_mode`` takes past the synchronisers: at the slow corner the ``shift`` model
-asks 3.10 ns more for ``rst_n`` to ``clk``, 1.00 ns more for ``axi_rst_n`` and 0.38 ns more for
-``rst_n`` to ``axi_clk``. Every other arc agrees within 1 ps.
+the two modes' models give the same clock-to-output within 1 ps. They differ only in the setup
+of the resets, which ``test_mode`` takes past the synchronisers: at the slow corner the ``shift``
+model asks 2.79 ns more for ``rst_n`` to ``clk`` and 0.97 ns more for ``axi_rst_n`` to
+``axi_clk``. Every other arc agrees within 1 ps. ``rst_n`` has no arc to ``axi_clk``.
 
 Layout check
 ~~~~~~~~~~~~
@@ -352,7 +353,7 @@ Layout check
 sign-off configuration's ``[files]`` table. ``make views`` fails unless the copy has the same
 SHA-256 checksum as that file and, read with KLayout, the same top cell, cell count, layers and
 bounding box, and unless the bounding box equals the database's die. ``readback.txt`` gives the
-checksum. In run r10 the layout had the top cell ``vts``, 239 cells and 34 layers, within
+checksum. In run r16 the layout had the top cell ``vts``, 235 cells and 34 layers, within
 3519.84 x 638.82 um.
 
 Read-back
@@ -366,42 +367,43 @@ mode. The netlist is timed in OpenSTA with each mode's SDC and each corner's SPE
 and total slack must agree with the views' timing report of that mode and corner within 5 ps.
 The reports time the database with the project's constraint files. The port budgets count from
 the clock pin of the register nearest the mean clock arrival, and each corner's SDC names the
-register chosen with that corner's Liberty alone, as sign-off chooses it, as ``-reference_pin``. A
-single SDC for both corners, written from a session with both loaded, named a register 39 ps
-from the slow corner's choice on run r11's block, and the read-back of the shift mode then missed
-the report by that much. Use each corner's SDC with its own model and SPEF.
+register chosen with that corner's Liberty and parasitics alone, as sign-off chooses it, as
+``-reference_pin``. A single SDC for both corners, written from a session with both loaded, named
+a register 39 ps from the slow corner's choice on run r11's block, and the read-back of the shift
+mode then missed the report by that much. Use each corner's SDC with its own model and SPEF.
 
 Endpoint counts
 ~~~~~~~~~~~~~~~
 
 The views' timing reports and sign-off count endpoints over different extents, and the two
-agree pin for pin. In run r09, whose counts run r10 repeats, sign-off's figure of 29,398 timed endpoints is the sum over both
-modes, at the slow corner, where it checks the constraints: 14,700 in ``func`` and 14,698 in
+agree pin for pin. In run r16, sign-off's figure of 29,396 timed endpoints is the sum over both
+modes, at the slow corner, where it checks the constraints: 14,699 in ``func`` and 14,697 in
 ``shift``. It counts every pin or port at which a timed check ends once, whether that is a setup
-check, a hold check or both. The 14,700 include 136 output ports and 288 SRAM inputs. Inputs are
+check, a hold check or both. The 14,699 include 136 output ports and 288 SRAM inputs. Inputs are
 startpoints, and the outputs that are tied to a constant are not timed, so neither is counted.
-The two pins that ``func`` has more are the direct reset inputs of the reset bypass gates, where
-the resets' maximum delay ends because ``test_mode`` deselects them.
+The two pins that ``func`` has more are the direct reset inputs of the two reset bypass gates,
+where the resets' maximum delay ends because ``test_mode`` deselects them.
 
 A timing report of the views covers one mode at one corner and gives OpenSTA's endpoint count:
-15,164 in ``func`` and 15,165 in ``shift``, the same at both corners. Each holds the same pins
-as sign-off's figure for that mode, plus pins that OpenSTA lists as endpoints although no check
-ends there, so their slack is infinite: the inputs of the 336 antenna diodes and the 128 data
-outputs of the SRAMs' write ports (``A_DOUT``), which are left open. In ``shift`` there are three
-more, the synchronised reset inputs of the bypass gates, which ``test_mode`` deselects.
+15,161 in both modes, the same at both corners. Each holds the same pins as sign-off's figure for
+that mode, plus pins that OpenSTA lists as endpoints although no check ends there, so their slack
+is infinite: the inputs of 334 of the 356 antenna diodes and the 128 data outputs of the SRAMs'
+write ports (``A_DOUT``), which are left open. The other 22 diodes sit on the buffered scan
+enable net, which both modes hold constant. In ``shift`` there are two more, the synchronised
+reset inputs of the bypass gates, which ``test_mode`` deselects.
 
 Not signed off
 --------------
 
-In run r10, ``make signoff`` on commit a2aa0ef (release 1.2), every sign-off check passed. One item stays
-open against the specification:
+In run r16, ``make signoff`` on commit 505c7a1 (release 1.4), every sign-off check passed. One
+item stays open against the specification:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Specification
-     - Run r10
+     - Run r16
    * - Outline aspect ratio
      - about 1.6:1
      - 5.68:1, one row of eight banks at 52% (Implementation plan, Floorplan)

@@ -179,3 +179,13 @@ first column.
      - 0
      - 1,227,318
      - 42,364
+   * - `r16 <r16_release_1_4.rst>`_
+     - 505c7a1 (flow of c1ee4ad)
+     - GDS, make signoff, views, release run
+     - +0.293
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 1,224,526
+     - 42,213

@@ -8,7 +8,7 @@ the SRAM clocks stay early (plan, Clock tree and Clock network power). The RTL, 
 synthesis are those of run r13; its synthesized netlist and placed database are byte for byte run
 r13's.
 
-.. image:: routed.png
+.. image:: routed_r15.png
 
 Stage times, in seconds:
 
