@@ -452,13 +452,14 @@ configuration, volume size included, drops the samples in flight, and
 leaves the contents of all four slots undefined. The register interface keeps
 running and sees the core reset through a synchroniser. Count the rising edges
 of ``axi_clk`` from the fall of ``rst_n``, where an edge at the same instant as
-the fall counts as edge 1. An access whose response is presented
-(``axi_bvalid`` or ``axi_rvalid`` rises) at edge 3 or earlier may complete with
-OKAY: the core applied it before the reset, which then cleared it, and a read
-returns the value from before the reset. Every other access that meets a core
-reset, or that starts while the core is in reset or recovering from it,
-completes with SLVERR and has no effect. The first access that completes with
-OKAY after a core reset is applied to the reset configuration.
+the fall counts as edge 1. The reset takes effect in the register interface
+by edge 4. An access whose response is presented (``axi_bvalid`` or
+``axi_rvalid`` rises) at edge 3 or earlier may complete with OKAY: the core
+applied it before the reset, which then cleared it, and a read returns the
+value from before the reset. Every other access that meets a core reset, or
+that starts while the core is in reset or recovering from it, completes with
+SLVERR and has no effect. The first access that completes with OKAY after a
+core reset is applied to the reset configuration.
 
 A register interface reset alone leaves the core running and its
 configuration intact. A write that it interrupts is applied whole or not at

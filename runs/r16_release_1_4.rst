@@ -82,7 +82,16 @@ Sign-off
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS vts: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Figures from its ``report.json``:
+The release run on the same build, from 03:30 to 03:38 UTC::
+
+    PASS  drc          3 of 3 items passed, 433 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vts: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC leaves out the kit's extra rules for a release of over 10,000 cells; the sign-off run above
+ran them.
+
+Figures from the sign-off run's ``report.json``:
 
 .. list-table::
    :header-rows: 1

@@ -99,7 +99,7 @@ the release run's on the same build. The record commit holds the run's figures.
 | 1.1 | c6f6a9d | 7782bfd | r09 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Read-capture registers under their SRAM pins, one weight register in each lerp unit, a diode at each SRAM input, Metal5 capacitance in global-route estimates |
 | 1.2 | a2aa0ef | 1ad2937 | r10 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Bench checks that catch every drawn mutant at seeds 1 and 2, the timing exceptions traced by endpoint group with assertions on the crossing data, scan shift timing models and a check of the views' GDS; the same layout as 1.1 |
 | 1.3 | 32b4edc | 39382b9 | r15 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Clock network power: leaf buffers sized to their registers, the tree in `sg13g2_buf_4` with half-full leaves merged, the SRAM clocks left early; read capture registers held while hold repair legalizes; views' constraints for each mode at each corner. Full load 53.10 to 48.15 mW, clock network 24.66 to 20.02 mW |
-| 1.4 | 505c7a1 | (this record) | r16 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | A core reset reaches the register interface only through its ready synchroniser, so it can no longer hang the interface; the reset crossing check; the test control window check against the published limits, with wire scaling; placement repair in a session of its own; views' constraints chosen with parasitics. Full load 48.57 mW |
+| 1.4 | 505c7a1 | 0efb078 | r16 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | A core reset reaches the register interface only through its ready synchroniser, so it can no longer hang the interface; the reset crossing check; the test control window check against the published limits, with wire scaling; placement repair in a session of its own; views' constraints chosen with parasitics. Full load 48.57 mW |
 
 ## Closed and open
 
