@@ -775,7 +775,7 @@ Why each group is safe
        first stage loads a constant 1 and the second stage loads the first stage's 0, so a
        release close to the edge can only delay the release by one cycle. The bound keeps the
        reset net within one core period.
-   * - ``sg13g2_mux2_1`` and ``sg13g2_nand2_1`` inputs (``func`` only)
+   * - ``sg13g2_mux2_1`` inputs (``func`` only)
      - ``interface.sdc`` 60, 62
      - These are the ``test_mode`` bypass gates of the synchronisers, where ``test_mode = 0``
        stops the path. They hold no state.
