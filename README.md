@@ -196,9 +196,9 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, the
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
-four-state reset, reset crossing, latency and scan shift checks, and the crossing assertions. On a clean clone
-of commits 3757b80 and ed409cb it took 8.5 and 7.6 minutes on 8 threads, on the machine of runs
-r13 to r15.
+four-state reset, reset crossing, latency and scan shift checks, and the crossing assertions. On
+a clean clone of commit 0efb078 it took 4.9 minutes on 8 threads with an empty `HOME`, on the
+machine of run r16.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
 signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
