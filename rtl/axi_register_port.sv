@@ -49,6 +49,7 @@ module axi_register_port (
 
   state_t     state;
   state_t     state_next;
+  logic       idle;
   logic       ready_sync;
   logic       acknowledge_sync;
   logic       write_waiting;
@@ -82,9 +83,11 @@ module axi_register_port (
   );
 
   // Accept a write before a read
-  // While the core is not ready, an access is accepted only to be answered with SLVERR.
+  // While the core is not ready, an access is accepted only to be answered with SLVERR. The accept term opens the
+  // hold gate, so it is built from registers that the reset clears (idle) or sets (both synchronisers) and a
+  // reset's assertion can only lower it.
   assign write_waiting = axi_awvalid & axi_wvalid;
-  assign accept = (state == IDLE) & (write_waiting | axi_arvalid) & (~ready_sync | ~acknowledge_sync);
+  assign accept = idle & (write_waiting | axi_arvalid) & (~ready_sync | ~acknowledge_sync);
   assign response_taken = (axi_bvalid & axi_bready) | (axi_rvalid & axi_rready);
 
   // Sequence the access
@@ -135,6 +138,7 @@ module axi_register_port (
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       state <= IDLE;
+      idle <= 1'b0;
       request <= 1'b0;
       low_acknowledge <= 1'b0;
       axi_awready <= 1'b0;
@@ -146,6 +150,7 @@ module axi_register_port (
       axi_rresp <= ResponseOkay;
     end else begin
       state <= state_next;
+      idle <= state_next == IDLE;
       request <= request_next;
       low_acknowledge <= ~ready_sync & ~request_next;
       axi_awready <= accept & write_waiting;

@@ -54,6 +54,7 @@ module register_file #(
   logic                low_acknowledge_sync;
   logic                ready;
   logic                acknowledge;
+  logic                unacknowledged;
   logic [31:0]         read_data;
 
   logic                access;
@@ -130,24 +131,30 @@ module register_file #(
   );
 
   // Become ready only after the port has seen ready low with its request down
+  // Unacknowledged is the inverse of acknowledge but is cleared by the reset, so that every term of the access
+  // enable is cleared and a reset's assertion can only lower it. It differs from ~acknowledge only until the
+  // request is first seen low after a reset, and ready rises no earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
       acknowledge <= 1'b0;
+      unacknowledged <= 1'b0;
     end else begin
       if (!ready && low_acknowledge_sync && !request_sync) begin
         ready <= 1'b1;
       end
       if (access) begin
         acknowledge <= 1'b1;
+        unacknowledged <= 1'b0;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
+        unacknowledged <= 1'b1;
       end
     end
   end
 
   // Perform the access once from the hold registers
-  assign access = ready & request_sync & ~acknowledge;
+  assign access = ready & request_sync & unacknowledged;
   assign write_access = access & hold_write;
   assign read_access = access & ~hold_write;
 

@@ -7,6 +7,12 @@
 # cleared register's output without logic. Any other reader can take the old and the new value at one
 # edge as its neighbours take the other.
 #
+# A register that the other domain reads and that its own domain's reset does not clear must keep its
+# value while that reset asserts. The registers of its load enable (a clock gate's enable or a register
+# enable) change in any order then, so every path from each of them to the enable must have the polarity
+# that takes the enable towards 0 as the register takes its reset value. A register without an enable
+# must not read a register that the reset clears.
+#
 # The check elaborates the RTL in Yosys, flattens it and follows every register bit's data and enable
 # inputs back through the logic to the registers that drive them.
 
@@ -51,6 +57,14 @@ WHOLE = {"$neg", "$reduce_and", "$reduce_or", "$reduce_xor", "$reduce_xnor", "$r
          "$logic_and", "$logic_or", "$shl", "$shr", "$sshl", "$sshr", "$shift", "$shiftx", "$lt", "$le", "$eq",
          "$ne", "$eqx", "$nex", "$ge", "$gt", "$add", "$sub", "$mul", "$div", "$mod", "$divfloor", "$modfloor",
          "$pow", "$bmux", "$demux", "$pmux", "$mux"}
+
+# Logic cells whose output rises with each input, except a multiplexer's select
+POSITIVE = {"$pos", "$and", "$or", "$reduce_and", "$reduce_or", "$reduce_bool", "$logic_and", "$logic_or"}
+NEGATIVE = {"$not", "$logic_not"}
+MULTIPLEXER = {"$mux", "$bwmux", "$pmux"}
+
+# The host drives these low while the register interface's reset asserts (AXI4, reset)
+RESET_LOW_INPUTS = {"axi_rst_n": {"axi_awvalid", "axi_wvalid", "axi_arvalid"}}
 
 # The SRAM macro, a register array clocked on its write and read clocks
 SRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -126,6 +140,46 @@ class Netlist:
                 result.extend(bits)
         return result
 
+    def logic_polarities(self, cell_name, bit_index):
+        # The input bits of one output bit with their polarity, +1, -1 or 0 for either
+        cell = self.cells[cell_name]
+        kind = cell["type"]
+        connections = cell["connections"]
+        if kind in POSITIVE or kind in NEGATIVE:
+            polarity = 1 if kind in POSITIVE else -1
+            return [(bit, polarity) for bit in self.logic_inputs(cell_name, bit_index)]
+        if kind in MULTIPLEXER:
+            select = set(connections["S"])
+            return [(bit, 0 if bit in select else 1) for bit in self.logic_inputs(cell_name, bit_index)]
+        return [(bit, 0) for bit in self.logic_inputs(cell_name, bit_index)]
+
+    def polarities(self, bit, memo):
+        # The polarity of every path from each register or input port to one bit
+        if not isinstance(bit, int):
+            return {}
+        if bit in memo:
+            if memo[bit] is None:
+                raise sim.CheckError(f"{self.name(bit)} lies on a combinational loop")
+            return memo[bit]
+        memo[bit] = None
+        result = collections.defaultdict(set)
+        if bit in self.register_output:
+            result[self.register_output[bit]].add(1)
+        elif bit in self.ports:
+            result[self.ports[bit]].add(1)
+        elif bit in self.logic:
+            for source, polarity in self.logic_polarities(*self.logic[bit]):
+                for leaf, leaf_polarities in self.polarities(source, memo).items():
+                    for leaf_polarity in leaf_polarities:
+                        if polarity == 0 or leaf_polarity == 0:
+                            result[leaf].add(0)
+                        else:
+                            result[leaf].add(polarity * leaf_polarity)
+        else:
+            raise sim.CheckError(f"{self.name(bit)} has no driver")
+        memo[bit] = dict(result)
+        return memo[bit]
+
     def trace(self, bits):
         # Follow bits back through logic to registers and input ports
         registers = set()
@@ -178,7 +232,8 @@ def elaborate(args, out_dir):
 def main():
     parser = argparse.ArgumentParser(description="Check that no register of a running clock domain reads a "
                                                  "register that the other domain's reset clears, except through "
-                                                 "a synchroniser's first stage.")
+                                                 "a synchroniser's first stage, and that no reset's assertion can "
+                                                 "load a register that the other domain reads.")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="use FILE in place of the RTL file of the same name")
     parser.add_argument("--out", default="build/checks/reset_crossing", help="build folder")
@@ -199,19 +254,25 @@ def main():
                 clock_pin, async_pins, data_pins = SEQUENTIAL[kind]
                 shared = [bit for pin in data_pins if pin != "D" for bit in connections[pin]]
                 asynchronous = [bit for pin in async_pins for bit in connections[pin]]
+                width = len(connections["Q"])
                 for index, bit in enumerate(connections["Q"]):
+                    name = netlist.name(bit) if isinstance(bit, int) else f"{cell_name}[{index}]"
+                    if cell_name.startswith("$driver$"):
+                        name = cell_name[len("$driver$"):] + (f"[{index}]" if width > 1 else "")
                     elements[(cell_name, index)] = {
-                        "name": netlist.name(bit) if isinstance(bit, int) else f"{cell_name}[{index}]",
+                        "name": name,
                         "clock": connections[clock_pin], "async": asynchronous,
                         "data": [connections["D"][index]] + shared, "d": connections["D"][index],
-                        "enable": bool(shared) or "latch" in kind}
+                        "enable": bool(shared) or "latch" in kind, "kind": kind, "cell": cell_name,
+                        "index": index}
             elif kind == SRAM:
                 directions = cell["port_directions"]
                 clock = [bit for port, bits in connections.items() if port.endswith("_CLK") for bit in bits]
                 data = [bit for port, bits in connections.items()
                         if directions[port] == "input" and not port.endswith("_CLK") for bit in bits]
                 elements[(cell_name, 0)] = {"name": cell_name, "clock": clock, "async": [], "data": data,
-                                            "d": None, "enable": True}
+                                            "d": None, "enable": True, "kind": kind, "cell": cell_name,
+                                            "index": 0}
         if not elements:
             raise sim.CheckError("the elaborated netlist has no registers")
 
@@ -249,6 +310,8 @@ def main():
         # Every register of a running domain that reads a register cleared by the other domain's reset
         violations = []
         first_stages = []
+        pulse_violations = []
+        gate_lines = []
         for key, element in sorted(elements.items(), key=lambda item: item[1]["name"]):
             sources, _ = netlist.trace(element["data"])
             for source in sorted(sources):
@@ -264,6 +327,88 @@ def main():
                         first_stages.append(line)
                     else:
                         violations.append(line)
+
+        # The value that one reset gives a register bit
+        def reset_value(key, reset):
+            element = elements[key]
+            cell = netlist.cells[element["cell"]]
+            if element["kind"] in ("$adff", "$adffe", "$adlatch"):
+                value = str(cell["parameters"]["ARST_VALUE"])
+                return int(value[len(value) - 1 - element["index"]])
+            if element["kind"] in ("$aldff", "$aldffe"):
+                value = cell["connections"]["AD"][element["index"]]
+                if value in ("0", "1"):
+                    return int(value)
+            if element["kind"] in ("$dffsr", "$dffsre", "$dlatchsr"):
+                for pin, value in (("SET", 1), ("CLR", 0)):
+                    registers, ports = netlist.trace([cell["connections"][pin][element["index"]]])
+                    if reset in ports or any(reset in resets[register] for register in registers):
+                        return value
+            raise sim.CheckError(f"the reset value of {element['name']} ({element['kind']}) is not understood")
+
+        # The registers that each register is read by in the other domain
+        readers = collections.defaultdict(set)
+        for key, element in elements.items():
+            sources, _ = netlist.trace(element["data"])
+            for source in sources:
+                if elements[source]["domain"] != element["domain"]:
+                    readers[source].add(element["domain"])
+
+        # The load enables of every register read in the other domain and not cleared by its own reset
+        loads = collections.defaultdict(list)
+        for key in sorted(readers, key=lambda item: elements[item]["name"]):
+            element = elements[key]
+            for reset, home in RESET_HOME.items():
+                if home != element["domain"] or reset in resets[key]:
+                    continue
+                enables = []
+                gates, _ = netlist.trace(element["clock"])
+                for gate in gates:
+                    if "latch" not in elements[gate]["kind"]:
+                        raise sim.CheckError(f"{element['name']} is clocked through register {elements[gate]['name']}")
+                    enables.append((f"clock gate latch {elements[gate]['name']}", elements[gate]["d"]))
+                connections = netlist.cells[element["cell"]]["connections"]
+                if "SRST" in connections:
+                    raise sim.CheckError(f"{element['name']} has a synchronous reset, which the check does not judge")
+                if "EN" in connections and "latch" not in element["kind"]:
+                    enables += [(f"enable of {element['name']}", bit) for bit in connections["EN"]]
+                if not enables:
+                    sources, _ = netlist.trace([element["d"]])
+                    for source in sorted(sources):
+                        if reset in resets[source]:
+                            pulse_violations.append(f"{element['name']} ({element['domain']}) loads at every edge "
+                                                    f"from {elements[source]['name']}, which {reset} clears")
+                for enable_name, bit in enables:
+                    loads[(enable_name, reset, bit)].append(element["name"])
+
+        memo = {}
+        checked = collections.Counter()
+        for (enable_name, reset, bit), names in sorted(loads.items(), key=lambda item: item[0][:2]):
+            checked[reset] += 1
+            terms = []
+            for leaf, polarity in sorted(netlist.polarities(bit, memo).items(), key=lambda item: str(item[0])):
+                if isinstance(leaf, tuple):
+                    if reset not in resets[leaf]:
+                        continue
+                    label = elements[leaf]["name"]
+                    wanted = 1 if reset_value(leaf, reset) == 0 else -1
+                elif leaf in RESET_LOW_INPUTS.get(reset, set()):
+                    label = leaf
+                    wanted = 1
+                else:
+                    continue
+                sign = "".join("+" if p > 0 else "-" if p < 0 else "+-" for p in sorted(polarity, reverse=True))
+                terms.append(f"{label} {sign}")
+                if polarity != {wanted}:
+                    pulse_violations.append(f"{enable_name}, which loads {len(names)} register bits read in the "
+                                            f"other domain ({names[0]} and more), can rise as {reset} asserts "
+                                            f"through {label} (paths {sign}, reset value "
+                                            f"{0 if wanted > 0 else 1})")
+            gate_lines.append(f"{enable_name} loads {len(names)} bits ({names[0]} ...), {reset}: "
+                              + (", ".join(terms) or "no register that it clears"))
+        for reset in RESET_HOME:
+            if checked[reset] == 0:
+                raise sim.CheckError(f"no load enable of a register read across the crossing was found for {reset}")
     except sim.CheckError as error:
         sim.fail(NAME, str(error))
 
@@ -275,14 +420,26 @@ def main():
         print(f"FAIL {NAME}: no synchroniser first stage found, so the trace read nothing across the resets",
               flush=True)
         return 1
+    for line in gate_lines:
+        print(f"  load enable: {line}")
+    failed = False
     if violations:
         for line in violations:
             print(f"  READ ACROSS RESET: {line}")
         print(f"FAIL {NAME}: {len(violations)} register bits of a running domain read a register that the other "
               f"domain's reset clears asynchronously", flush=True)
+        failed = True
+    if pulse_violations:
+        for line in pulse_violations:
+            print(f"  LOAD BY RESET: {line}")
+        print(f"FAIL {NAME}: {len(pulse_violations)} load enables of registers read in the other domain can be "
+              f"raised by their own domain's reset", flush=True)
+        failed = True
+    if failed:
         return 1
     print(f"PASS {NAME}: each register cleared by one domain's reset is read in the other domain only by a "
-          f"synchroniser's first stage", flush=True)
+          f"synchroniser's first stage, and no reset's assertion can load a register that the other domain "
+          f"reads", flush=True)
     return 0
 
 
