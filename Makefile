@@ -174,6 +174,11 @@ power-check: place
 reset-crossing-check:
 	python3 scripts/reset_crossing.py --out build/checks/reset_crossing
 
+# The same check on the routed netlist
+.PHONY: reset-crossing-final
+reset-crossing-final: final
+	python3 scripts/reset_crossing.py --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/reset_crossing_final
+
 # Register handshake crossings under assertions, on the RTL
 .PHONY: crossing-check
 crossing-check:
@@ -228,7 +233,7 @@ exception-check: final
 	  --out build/checks/exception_table/exception_table.rst --work build/checks/exception_table
 	diff -u doc/exception_table.rst build/checks/exception_table/exception_table.rst
 
-final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check reset-crossing-check views exception-check
+final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check reset-crossing-check reset-crossing-final views exception-check
 
 # Sign-off
 # The block is rebuilt to GDS, then the sign-off command and the project's checks run on it side by side. The checks' log is printed when both have ended. Every check runs even when one fails, and the target fails if any did.

@@ -4,7 +4,7 @@
 # Each reset asserts asynchronously. While one domain is in reset alone, the other clock keeps running,
 # so a register of the running domain that reads a register cleared by that reset sees it fall at any
 # moment. Only one register may see such a fall: the first stage of a synchroniser, whose input is the
-# cleared register's output without logic. Any other reader can take the old and the new value at one
+# cleared register's output through nothing but buffers or an inverter. Any other reader can take the old and the new value at one
 # edge as its neighbours take the other.
 #
 # A register that the other domain reads and that its own domain's reset does not clear must keep its
@@ -13,16 +13,19 @@
 # that takes the enable towards 0 as the register takes its reset value. A register without an enable
 # must not read a register that the reset clears.
 #
-# The check elaborates the RTL in Yosys, flattens it and follows every register bit's data and enable
-# inputs back through the logic to the registers that drive them.
+# The check elaborates the RTL in Yosys, or reads a routed database's netlist with each cell's Liberty
+# function, flattens it and follows every register bit's data and enable inputs back through the logic
+# to the registers that drive them. The test controls are held low, as in functional operation.
 
 import argparse
 import collections
 import json
 import os
+import re
 import sys
 import time
 
+sys.setrecursionlimit(100000)
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_sim as sim  # noqa: E402
 
@@ -50,6 +53,17 @@ SEQUENTIAL = {
     "$dlatchsr": ("EN", ("SET", "CLR"), ("D",)),
 }
 
+# Gate-level registers, after the cells' Liberty functions are read: the last digit is the reset value
+GATE_REGISTERS = {"$_DFF_PP0_", "$_DFF_PN0_", "$_DFF_PP1_", "$_DFF_PN1_", "$_DFF_P_"}
+for gate_register in GATE_REGISTERS:
+    SEQUENTIAL[gate_register] = ("C", ("R",) if gate_register[-2] in "01" else (), ("D",))
+
+# Gate-level logic cells, each of one output bit
+GATE_LOGIC = {"$_AND_": 1, "$_OR_": 1, "$_BUF_": 1, "$_NOT_": -1, "$_XOR_": 0, "$_XNOR_": 0, "$_MUX_": None}
+
+# The test controls are low in functional operation, where the crossings work
+CONSTANT_PORTS = {"scan_en": 0, "test_mode": 0}
+
 # Logic cells whose output bit i depends only on input bit i of each operand
 BITWISE = {"$not", "$pos", "$and", "$or", "$xor", "$xnor", "$bwmux"}
 # Logic cells whose outputs may depend on every input bit
@@ -73,6 +87,7 @@ SRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 class Netlist:
     def __init__(self, module):
         self.cells = module["cells"]
+        self.constants = {}
         self.names = {}
         for name, net in module["netnames"].items():
             for index, bit in enumerate(net["bits"]):
@@ -102,7 +117,9 @@ class Netlist:
                         for bit in bits:
                             if isinstance(bit, int):
                                 self.register_output[bit] = (cell_name, 0)
-            elif kind in BITWISE or kind in WHOLE:
+            elif kind == "$scopeinfo":
+                continue
+            elif kind in BITWISE or kind in WHOLE or kind in GATE_LOGIC:
                 for bit_index, bit in enumerate(cell["connections"]["Y"]):
                     if isinstance(bit, int):
                         self.logic[bit] = (cell_name, bit_index)
@@ -112,11 +129,75 @@ class Netlist:
     def name(self, bit):
         return self.names.get(bit, f"bit {bit}")
 
+    def constant(self, bit):
+        # The value of a bit that the test controls or tie cells hold, or None
+        if bit in ("0", "1"):
+            return int(bit)
+        if not isinstance(bit, int):
+            return None
+        if bit in self.constants:
+            return self.constants[bit]
+        self.constants[bit] = None
+        value = None
+        if bit in self.ports:
+            value = CONSTANT_PORTS.get(self.ports[bit])
+        elif bit in self.logic:
+            cell_name, bit_index = self.logic[bit]
+            cell = self.cells[cell_name]
+            kind = cell["type"]
+            connections = cell["connections"]
+
+            def operand(port):
+                bits = connections[port]
+                return self.constant(bits[bit_index] if len(bits) > 1 else bits[0])
+
+            if kind in ("$_NOT_", "$not") and len(connections["A"]) > bit_index:
+                value = None if operand("A") is None else 1 - operand("A")
+            elif kind in ("$_BUF_", "$pos") and len(connections["A"]) > bit_index:
+                value = operand("A")
+            elif kind in ("$_AND_", "$and", "$_OR_", "$or", "$_XOR_", "$xor") and \
+                    len(connections["A"]) > bit_index and len(connections["B"]) > bit_index:
+                values = (operand("A"), operand("B"))
+                if kind in ("$_AND_", "$and"):
+                    value = 0 if 0 in values else 1 if values == (1, 1) else None
+                elif kind in ("$_OR_", "$or"):
+                    value = 1 if 1 in values else 0 if values == (0, 0) else None
+                elif None not in values:
+                    value = values[0] ^ values[1]
+            elif kind in ("$_MUX_", "$mux") and len(connections["S"]) == 1:
+                select = self.constant(connections["S"][0])
+                if select is not None:
+                    value = operand("B" if select else "A")
+        self.constants[bit] = value
+        return value
+
+    def follow(self, bit):
+        # Step through buffers and inverters, and through gates that the constants make buffers
+        while isinstance(bit, int) and bit in self.logic and self.constant(bit) is None:
+            cell_name, bit_index = self.logic[bit]
+            kind = self.cells[cell_name]["type"]
+            inputs = [source for source in self.logic_inputs(cell_name, bit_index) if self.constant(source) is None]
+            if len(inputs) != 1 or kind not in ("$_AND_", "$_OR_", "$_BUF_", "$_NOT_", "$_MUX_", "$and", "$or",
+                                                    "$pos", "$not", "$mux"):
+                break
+            bit = inputs[0]
+        return bit
+
     def logic_inputs(self, cell_name, bit_index):
         # The input bits on which one output bit of a logic cell depends
         cell = self.cells[cell_name]
         kind = cell["type"]
         connections = cell["connections"]
+        if kind in GATE_LOGIC:
+            if kind == "$_MUX_":
+                select = self.constant(connections["S"][0])
+                if select is not None:
+                    return [connections["B" if select else "A"][0]]
+            return [bits[0] for port, bits in connections.items() if port != "Y"]
+        if kind == "$mux" and len(connections["S"]) == 1:
+            select = self.constant(connections["S"][0])
+            if select is not None:
+                return [connections["B" if select else "A"][bit_index]]
         if kind in BITWISE:
             signed = int(str(cell["parameters"].get("A_SIGNED", "0")), 2)
             result = []
@@ -145,10 +226,12 @@ class Netlist:
         cell = self.cells[cell_name]
         kind = cell["type"]
         connections = cell["connections"]
+        if kind in GATE_LOGIC and kind != "$_MUX_":
+            return [(bit, GATE_LOGIC[kind]) for bit in self.logic_inputs(cell_name, bit_index)]
         if kind in POSITIVE or kind in NEGATIVE:
             polarity = 1 if kind in POSITIVE else -1
             return [(bit, polarity) for bit in self.logic_inputs(cell_name, bit_index)]
-        if kind in MULTIPLEXER:
+        if kind in MULTIPLEXER or kind == "$_MUX_":
             select = set(connections["S"])
             return [(bit, 0 if bit in select else 1) for bit in self.logic_inputs(cell_name, bit_index)]
         return [(bit, 0) for bit in self.logic_inputs(cell_name, bit_index)]
@@ -163,7 +246,9 @@ class Netlist:
             return memo[bit]
         memo[bit] = None
         result = collections.defaultdict(set)
-        if bit in self.register_output:
+        if self.constant(bit) is not None:
+            pass
+        elif bit in self.register_output:
             result[self.register_output[bit]].add(1)
         elif bit in self.ports:
             result[self.ports[bit]].add(1)
@@ -191,6 +276,8 @@ class Netlist:
             if bit in seen:
                 continue
             seen.add(bit)
+            if self.constant(bit) is not None:
+                continue
             if bit in self.register_output:
                 registers.add(self.register_output[bit])
             elif bit in self.ports:
@@ -221,6 +308,17 @@ def elaborate(args, out_dir):
     commands = (f"read_liberty -lib {sim.pdk_file(sim.SRAM_LIB)}; read_slang --top {design['top']} "
                 + " ".join(sources) + f"; hierarchy -top {design['top']}; proc; flatten; memory; opt_clean; "
                 f"stat; write_json {netlist}")
+
+    # Read a routed netlist instead, with each cell's Liberty function and the clock gate's model
+    if args.odb:
+        if args.replace:
+            raise sim.CheckError("--replace applies to the RTL, not to a database")
+        sim.say(NAME, f"writing the netlist of {args.odb}")
+        gate_netlist = sim.write_netlist(NAME, args.odb, out_dir)
+        commands = (f"read_liberty -ignore_miss_func {sim.pdk_file(sim.STDCELL_LIB)}; "
+                    f"read_verilog -overwrite {sources[0]}; read_liberty -lib {sim.pdk_file(sim.SRAM_LIB)}; "
+                    f"read_verilog {gate_netlist}; hierarchy -top {design['top']}; proc; flatten; opt_clean; "
+                    f"stat; write_json {netlist}")
     sim.run(NAME, ["yosys", "-p", commands], os.path.join(out_dir, "yosys.log"))
     with open(sim.need_file(netlist, "elaborated netlist")) as handle:
         modules = json.load(handle)["modules"]
@@ -236,6 +334,7 @@ def main():
                                                  "load a register that the other domain reads.")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="use FILE in place of the RTL file of the same name")
+    parser.add_argument("--odb", help="check this routed database's netlist instead of the RTL")
     parser.add_argument("--out", default="build/checks/reset_crossing", help="build folder")
     args = parser.parse_args()
     start = time.monotonic()
@@ -259,6 +358,8 @@ def main():
                     name = netlist.name(bit) if isinstance(bit, int) else f"{cell_name}[{index}]"
                     if cell_name.startswith("$driver$"):
                         name = cell_name[len("$driver$"):] + (f"[{index}]" if width > 1 else "")
+                    elif kind in GATE_REGISTERS:
+                        name = re.sub(r"\$_\w+_$", "", cell_name.removeprefix("$flatten\\").split(".$auto$")[0])
                     elements[(cell_name, index)] = {
                         "name": name,
                         "clock": connections[clock_pin], "async": asynchronous,
@@ -319,8 +420,9 @@ def main():
                     if element["domain"] == RESET_HOME[reset]:
                         continue
                     source_element = elements[source]
-                    direct = (not element["enable"] and element["d"] in netlist.register_output
-                              and netlist.register_output[element["d"]] == source
+                    driver = netlist.follow(element["d"])
+                    direct = (not element["enable"] and driver in netlist.register_output
+                              and netlist.register_output[driver] == source
                               and source_element["domain"] != element["domain"])
                     line = f"{element['name']} ({element['domain']}) reads {source_element['name']}, cleared by {reset}"
                     if direct:
@@ -335,6 +437,8 @@ def main():
             if element["kind"] in ("$adff", "$adffe", "$adlatch"):
                 value = str(cell["parameters"]["ARST_VALUE"])
                 return int(value[len(value) - 1 - element["index"]])
+            if element["kind"] in GATE_REGISTERS and element["kind"][-2] in "01":
+                return int(element["kind"][-2])
             if element["kind"] in ("$aldff", "$aldffe"):
                 value = cell["connections"]["AD"][element["index"]]
                 if value in ("0", "1"):
