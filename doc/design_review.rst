@@ -138,3 +138,16 @@ with the change that followed and the run that covers it. Bench runs are named b
      - One read return slice for each bank, with its own gate and its own copy of the parity and
        replace selects, which only its tap reads. The latency stays at 13 cycles.
      - Bench runs on the RTL and netlists, equivalence, and sign-off timing of runs r05 and r06
+   * - 18
+     - A reset's assertion could load registers that the other domain reads. The hold gate's
+       enable decoded the port's state, and the core's read data gate's enable took the inverse of
+       the acknowledge, so a reset that reached one register before another raised the enable for
+       a moment. The hold registers could take a write that never transferred while the core
+       performed the interrupted one, and ``read_data`` could load a cleared word that the port
+       returned with OKAY. Found by reasoning after release 1.4, not by a review.
+     - high
+     - Each of the two enables is an AND of registers that the reset takes towards 0: the port's
+       ``idle`` flag and the inverses of its synchronisers, and the core's ``ready``,
+       ``request_sync`` and ``unacknowledged``.
+     - ``make reset-crossing-check`` on the RTL, ``make reset-crossing-final`` on the routed
+       netlist; ``core_reset`` and ``make crossing-check`` for reads across a core reset

@@ -167,6 +167,13 @@ after the reset. A request that it raises on a copy from before the reset meets 
 ready flop, so no ready from before a core reset can apply an access after it. While its copy of
 ready is low, the register interface answers every access with SLVERR and drops its request.
 
+The hold registers and the core's read data have no reset and are read by the other domain, so a
+reset of their own domain must not load them. Each of their clock gates is enabled by an AND of
+registers that the reset takes towards 0: the port's ``idle`` flag (cleared, in place of a decode of
+the state) and the inverses of its two synchronisers (set), and the core's ``ready``,
+``request_sync`` and ``unacknowledged`` (all cleared, ``unacknowledged`` standing in for the
+inverse of the acknowledge). However the reset reaches these registers, the enable can only fall.
+
 The block is one flat level, so its timing is already flat and no budget is split between levels.
 
 Clock tree
@@ -854,13 +861,15 @@ runs:
      - ``read_data`` changes only at an edge before which the acknowledge was low
    * - ``read_data_taken_stable``
      - ``axi_clk``
-     - the port's read data gate opens for core data only while the acknowledge is high and was
-       high at the edge before
+     - the port's read data gate opens for core data only while ``read_data`` is unchanged since
+       the acknowledge rose, and the acknowledge is high and was high at the edge before, or has
+       been cleared by a core reset since it rose
 
 ``scripts/crossing_assertions.py`` builds the testbench with the RTL and this file in Verilator
 with assertions on, and runs every testbench run. It passes when each run ends with
 ``BENCH PASS``, no assertion fires, and the assertions have seen hold registers change, read data
-change and read data taken over all runs:
+change, read data taken, and read data taken after a core reset cleared the acknowledge, over all
+runs:
 
 .. code-block:: sh
 
@@ -907,7 +916,8 @@ contents on a core reset. The runs, each selected by ``+test=NAME``:
        position and lod saturation, the sign boundary
    * - ``core_reset``
      - Core reset in mid-traffic, core resets shorter than an ``axi_clk`` period during an
-       access, transfers in the first cycle after the reset
+       access, a core reset swept across a register read from its transfer to its response,
+       transfers in the first cycle after the reset
    * - ``axi_reset``
      - Register interface reset during an access, access in the first cycle after it
    * - ``latency``
@@ -919,9 +929,13 @@ The sign-off command runs the bench on the RTL and on the netlists, and counts t
 catches. The project's own scripts cover what the command does not measure: the clock-gating share
 (``scripts/clock_gating_share.py``), the floorplan and scan targets
 (``scripts/check_floorplan.py``), and the resets' crossings (``scripts/reset_crossing.py``). Each
-reset asserts asynchronously while the other domain keeps running, so that script elaborates the
-RTL and fails where a register of one clock reads a register that the other domain's reset
-clears, other than through a synchroniser's first stage.
+reset asserts asynchronously while the other domain keeps running. That script elaborates the RTL
+(``make reset-crossing-check``), or reads the routed netlist with each cell's Liberty function
+(``make reset-crossing-final``), and fails in two cases. The first is a register of one clock that
+reads a register that the other domain's reset clears, other than a synchroniser's first stage.
+The second is a register that the other domain reads, that its own reset does not clear, and whose
+clock gate or register enable has a path from a register that the reset clears with the polarity
+that raises the enable as that register takes its reset value.
 
 The scripts simulate with the testbench's own models: the SRAM model
 (``tb/RM_IHPSG13_2P_256x16_c2_bm_bist.sv``, which the sign-off configuration also names) in the

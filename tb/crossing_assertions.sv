@@ -3,6 +3,7 @@
 module crossing_assertions (
   input logic        clk,
   input logic        axi_clk,
+  input logic        rst_n,
   input logic        request,
   input logic        request_sync,
   input logic        acknowledge,
@@ -64,16 +65,51 @@ module crossing_assertions (
       @(posedge clk) disable iff (!core_armed) $changed(read_data) |-> !$past(acknowledge))
     else $error("CROSSING FAIL: read_data changed while the acknowledge was high");
 
-  // Take the read data into the register port only after the acknowledge has been high for a cycle
+  // Time the read data and the acknowledge
+  // Changes are compared by time, so that read data loaded at the edge at which the acknowledge rises counts as
+  // loaded with it, whichever the simulator updates first.
+  realtime read_data_change_time = 0.0;
+  realtime acknowledge_rise_time = -1.0;
+  bit      acknowledge_reset = 1'b0;
+  logic    read_data_held;
+  logic    acknowledge_cleared;
+
+  // Wait on read_data in a loop
+  // An always block without an edge is combinational logic to Verilator, which ignores its event list.
+  initial
+    forever begin
+      @(read_data);
+      read_data_change_time = $realtime;
+    end
+
+  // Stamp each rise of the acknowledge
+  always @(posedge acknowledge) begin
+    acknowledge_rise_time = $realtime;
+    acknowledge_reset = 1'b0;
+  end
+
+  // Mark an acknowledge that the core reset cleared
+  // The reset clears the acknowledge asynchronously, so rst_n is already low when that fall is seen.
+  always @(negedge acknowledge)
+    acknowledge_reset = !rst_n;
+
+  assign read_data_held = acknowledge_rise_time >= 0.0 && read_data_change_time <= acknowledge_rise_time;
+  assign acknowledge_cleared = !acknowledge && acknowledge_reset;
+
+  // Take the read data into the register port only while it is unchanged since the acknowledge rose
+  // The acknowledge must then have been high for a cycle, or a core reset has cleared it since it rose. The port
+  // sees that reset through its ready synchroniser a few edges late and can still answer with the held data.
   // The load condition is the port's own gate enable, so that a wrong enable is caught too.
   read_data_taken_stable : assert property (
-      @(posedge axi_clk) disable iff (!axi_armed) read_data_load |-> acknowledge && $past(acknowledge))
-    else $error("CROSSING FAIL: the register port took read_data while the acknowledge was low");
+      @(posedge axi_clk) disable iff (!axi_armed)
+      read_data_load |-> read_data_held && ((acknowledge && $past(acknowledge)) || acknowledge_cleared))
+    else $error("CROSSING FAIL: the register port took read_data after it changed or while the acknowledge was low");
 
   // Count the crossings that the assertions saw
   longint      hold_loads = 0;
   longint      read_loads = 0;
   longint      read_takes = 0;
+  longint      reset_takes = 0;
   logic [42:0] hold_previous;
   logic [31:0] read_data_previous;
 
@@ -82,6 +118,8 @@ module crossing_assertions (
       hold_loads++;
     if (axi_armed && read_data_load)
       read_takes++;
+    if (axi_armed && read_data_load && acknowledge_cleared)
+      reset_takes++;
     hold_previous = hold;
   end
 
@@ -92,14 +130,15 @@ module crossing_assertions (
   end
 
   final
-    $display("CROSSING %m: hold changes %0d, read data changes %0d, read data taken %0d", hold_loads, read_loads,
-             read_takes);
+    $display("CROSSING %m: hold changes %0d, read data changes %0d, read data taken %0d, taken after a core reset %0d",
+             hold_loads, read_loads, read_takes, reset_takes);
 
 endmodule
 
 bind register_file crossing_assertions u_crossing_assertions (
   .clk            (clk),
   .axi_clk        (axi_clk),
+  .rst_n          (rst_n),
   .request        (request),
   .request_sync   (request_sync),
   .acknowledge    (acknowledge),

@@ -432,6 +432,27 @@ module vts_tb;
   always @(posedge rst_n_pin)
     core_reset_end = $realtime;
 
+  // Number the axi_clk edges, and note the edges of the last fall of rst_n and of the last read response
+  // An edge in the time step of the fall counts as edge 1 after it, whichever of the two is seen first.
+  longint axi_edge_number = 0;
+  realtime axi_edge_number_time = -1.0;
+  longint reset_fall_edge = 0;
+  longint read_response_edge = 0;
+  realtime read_response_time = -1.0;
+
+  always @(posedge axi_clk) begin
+    axi_edge_number++;
+    axi_edge_number_time = $realtime;
+  end
+
+  always @(negedge rst_n_pin)
+    reset_fall_edge = axi_edge_number - longint'(axi_edge_number_time == $realtime);
+
+  always @(posedge axi_rvalid) begin
+    read_response_edge = axi_edge_number;
+    read_response_time = $realtime;
+  end
+
   // Monitor the register interface
   int aw_count = 0;
   int w_count = 0;
@@ -1562,6 +1583,67 @@ module vts_tb;
                                address, response, write_accept_time, core_reset_start, core_reset_end, data));
     endtask
 
+    // Sweep the fall of a core reset across a register read, from its address transfer to its response
+    // Steps of 2 ns over 60 ns put several falls between the core's acknowledge and the response, which the bench
+    // cannot see directly.
+    task automatic read_across_core_reset();
+      int answered_before = 0;
+      int okay_after = 0;
+      int error_after = 0;
+      for (int round = 0; round < 31; round++) begin
+        logic [31:0] value = {20'h0, 12'h5A1 + 12'(97 * round)};
+        logic [31:0] data;
+        logic [1:0] response;
+        bit completed;
+        longint response_edge;
+        write_register(VOLUME_SIZE_Z, value);
+        fork
+          axi_read(VOLUME_SIZE_Z, data, response, completed);
+          begin
+            do
+              @(posedge axi_clk);
+            while (!(axi_arvalid && axi_arready));
+            #(1.0 + 2.0 * round);
+            core_reset_pulse(2 * period_ns);
+          end
+        join
+
+        // Judge the response by the edge at which it was presented, counted from the fall of rst_n
+        response_edge = read_response_edge - reset_fall_edge;
+        if (!completed)
+          report_error($sformatf("read of VOLUME_SIZE_Z across a core reset did not complete (round %0d)", round));
+        else if (read_response_time < core_reset_start) begin
+          answered_before++;
+          if (response != RESPONSE_OKAY || data !== value)
+            report_error($sformatf("read of VOLUME_SIZE_Z before a core reset gave %h response %0d, expected %h",
+                                   data, response, value));
+        end else if (response == RESPONSE_OKAY) begin
+          okay_after++;
+          if (response_edge > 3)
+            report_error($sformatf("read of VOLUME_SIZE_Z answered OKAY at edge %0d after the fall of rst_n",
+                                   response_edge));
+          else if (data !== value)
+            report_error($sformatf("read of VOLUME_SIZE_Z gave %h at edge %0d after the fall of rst_n, expected %h",
+                                   data, response_edge, value));
+        end else if (response == RESPONSE_SLVERR)
+          error_after++;
+        else
+          report_error($sformatf("read of VOLUME_SIZE_Z across a core reset gave response %0d", response));
+        if (trace)
+          $display("[%0t] round %0d: reset %0.1f ns, response %0.1f ns at edge %0d, response %0d, data %h",
+                   $time, round, core_reset_start, read_response_time, response_edge, response, data);
+
+        // Recover, and find the register cleared
+        wait_core_ready();
+        expect_register(VOLUME_SIZE_Z);
+      end
+      progress($sformatf("%0d reads answered before the reset, %0d OKAY and %0d SLVERR after its fall",
+                         answered_before, okay_after, error_after));
+      if (okay_after + error_after == 0)
+        report_error("no core reset fell between a read's address transfer and its response");
+      expect_every_register();
+    endtask
+
     task automatic test_core_reset();
       logic [31:0] data;
       logic [1:0] response;
@@ -1611,6 +1693,9 @@ module vts_tb;
         write_register(ORIGIN_Z, 32'h0);
         expect_register(SLOT_COMMIT);
       end
+
+      progress("core reset between the acknowledge of a read and its response");
+      read_across_core_reset();
 
       progress("transfers in the first cycle after a short core reset");
       unknown_before = unknown_samples;
