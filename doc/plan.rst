@@ -786,6 +786,10 @@ Why each group is safe
      - ``interface.sdc`` 60, 62
      - These are the ``test_mode`` bypass gates of the synchronisers, where ``test_mode = 0``
        stops the path. They hold no state.
+   * - ``sg13g2_antennanp`` (``shift`` and the flow)
+     - ``interface.sdc`` 60, 62
+     - Antenna diodes that routing placed on the bypassed reset nets. They hold no state, and the
+       bound only reaches the wire to them.
    * - Every other reset pin (``shift`` and the flow)
      - ``interface.sdc`` 60, 62
      - In shift mode ``test_mode`` bypasses the synchronisers, and the tester holds both resets
