@@ -863,6 +863,9 @@ runs:
    * - ``read_data_stable``
      - ``clk``
      - ``read_data`` changes only at an edge before which the acknowledge was low
+   * - ``read_data_gate_before_acknowledge``
+     - ``clk``
+     - the core's read data gate is enabled only while the acknowledge is low
    * - ``read_data_taken_stable``
      - ``axi_clk``
      - the port's read data gate opens for core data only while ``read_data`` is unchanged since
@@ -920,7 +923,8 @@ contents on a core reset. The runs, each selected by ``+test=NAME``:
        position and lod saturation, the sign boundary
    * - ``core_reset``
      - Core reset in mid-traffic, core resets shorter than an ``axi_clk`` period during an
-       access, a core reset swept across a register read from its transfer to its response,
+       access, a core reset swept across a register read and across a register write from its
+       transfer to its response,
        transfers in the first cycle after the reset
    * - ``axi_reset``
      - Register interface reset during an access, access in the first cycle after it

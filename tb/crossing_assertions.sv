@@ -12,6 +12,7 @@ module crossing_assertions (
   input logic [31:0] hold_data,
   input logic [3:0]  hold_strobe,
   input logic [31:0] read_data,
+  input logic        read_data_gate,
   input logic        read_data_load
 );
 
@@ -64,6 +65,12 @@ module crossing_assertions (
   read_data_stable : assert property (
       @(posedge clk) disable iff (!core_armed) $changed(read_data) |-> !$past(acknowledge))
     else $error("CROSSING FAIL: read_data changed while the acknowledge was high");
+
+  // Open the core's read data gate only while the acknowledge is low
+  // The enable itself is checked, so that a gate reloading an unchanged word is caught as well.
+  read_data_gate_before_acknowledge : assert property (
+      @(posedge clk) disable iff (!core_armed) read_data_gate |-> !acknowledge)
+    else $error("CROSSING FAIL: the core's read data gate opened while the acknowledge was high");
 
   // Time the read data and the acknowledge
   // Changes are compared by time, so that read data loaded at the edge at which the acknowledge rises counts as
@@ -147,5 +154,6 @@ bind register_file crossing_assertions u_crossing_assertions (
   .hold_data      (hold_data),
   .hold_strobe    (hold_strobe),
   .read_data      (read_data),
+  .read_data_gate (u_read_data_gate.enable),
   .read_data_load (u_port.u_read_data_gate.enable && !u_port.respond_error)
 );

@@ -432,7 +432,7 @@ module vts_tb;
   always @(posedge rst_n_pin)
     core_reset_end = $realtime;
 
-  // Number the axi_clk edges, and note the edges of the last fall of rst_n and of the last read response
+  // Number the axi_clk edges, and note the edges of the last fall of rst_n and of the last responses
   // An edge in the time step of the fall counts as edge 1 after it, whichever of the two is seen first.
   longint axi_edge_number = 0;
   realtime axi_edge_number_time = -1.0;
@@ -451,6 +451,14 @@ module vts_tb;
   always @(posedge axi_rvalid) begin
     read_response_edge = axi_edge_number;
     read_response_time = $realtime;
+  end
+
+  longint write_response_edge = 0;
+  realtime write_response_time = -1.0;
+
+  always @(posedge axi_bvalid) begin
+    write_response_edge = axi_edge_number;
+    write_response_time = $realtime;
   end
 
   // Monitor the register interface
@@ -1575,6 +1583,12 @@ module vts_tb;
       end
       if (response == RESPONSE_OKAY && !accepted_before && !accepted_after)
         report_error($sformatf("write to %h accepted during a core reset answered OKAY", address));
+
+      // Allow OKAY after the fall of rst_n only up to edge 3
+      if (response == RESPONSE_OKAY && accepted_before && write_response_time >= core_reset_start &&
+          write_response_edge - reset_fall_edge > 3)
+        report_error($sformatf("write to %h answered OKAY at edge %0d after the fall of rst_n", address,
+                               write_response_edge - reset_fall_edge));
       read_register(address, data);
       if (data === value && response == RESPONSE_OKAY && accepted_after)
         register_write(address, value, 4'hF);
@@ -1644,6 +1658,43 @@ module vts_tb;
       expect_every_register();
     endtask
 
+    // Sweep the fall of a core reset across a register write, from its transfer to its response
+    task automatic write_across_core_reset();
+      int answered_before = 0;
+      int okay_after = 0;
+      int error_after = 0;
+      for (int round = 0; round < 16; round++) begin
+        logic [31:0] value = {20'h0, 12'h3C5 + 12'(89 * round)};
+        logic [1:0] response;
+        bit completed;
+        fork
+          axi_write(VOLUME_SIZE_Z, value, 4'hF, response, completed);
+          begin
+            do
+              @(posedge axi_clk);
+            while (!(axi_awvalid && axi_awready));
+            #(1.0 + 4.0 * round);
+            core_reset_pulse(2 * period_ns);
+          end
+        join
+
+        // Count the outcome, then judge the response and the register once the core is back
+        if (completed && write_response_time < core_reset_start)
+          answered_before++;
+        else if (completed && response == RESPONSE_OKAY)
+          okay_after++;
+        else if (completed)
+          error_after++;
+        wait_core_ready();
+        judge_write_across_reset(VOLUME_SIZE_Z, value, response, completed);
+      end
+      progress($sformatf("%0d writes answered before the reset, %0d OKAY and %0d SLVERR after its fall",
+                         answered_before, okay_after, error_after));
+      if (okay_after == 0)
+        report_error("no core reset fell between a write's acknowledge and its response");
+      expect_every_register();
+    endtask
+
     task automatic test_core_reset();
       logic [31:0] data;
       logic [1:0] response;
@@ -1696,6 +1747,9 @@ module vts_tb;
 
       progress("core reset between the acknowledge of a read and its response");
       read_across_core_reset();
+
+      progress("core reset between the acknowledge of a write and its response");
+      write_across_core_reset();
 
       progress("transfers in the first cycle after a short core reset");
       unknown_before = unknown_samples;
