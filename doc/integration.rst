@@ -396,7 +396,7 @@ reset inputs of the bypass gates, which ``test_mode`` deselects.
 Not signed off
 --------------
 
-In run r16, ``make signoff`` on commit 505c7a1 (release 1.4), every sign-off check passed. One
+In run r17, ``make signoff`` on commit eae4a8a (release 1.5), every sign-off check passed. One
 item stays open against the specification:
 
 .. list-table::
@@ -404,7 +404,7 @@ item stays open against the specification:
 
    * - Item
      - Specification
-     - Run r16
+     - Run r17
    * - Outline aspect ratio
      - about 1.6:1
      - 5.68:1, one row of eight banks at 52% (Implementation plan, Floorplan)

@@ -1006,3 +1006,12 @@ Changes after the freeze:
        With both synchronisers high after a register interface reset, no access transfers before
        the restart ends even while the core is in reset, and the bench now fails any earlier
        transfer; on the earlier RTL every bench run fails at power-up.
+   * - The hold gate is enabled by a register ``idle``, cleared by the register interface reset, in
+       place of a decode of the state, and the core's read data gate by a register
+       ``unacknowledged``, cleared by the core reset, in place of the inverse of the acknowledge.
+       When an access is served, both equal what they replace.
+     - A reset that reached one register of either enable before another could raise the enable
+       for a moment, and load registers that the other domain reads: a waiting write into the hold
+       registers, or a cleared word into the read data. ``make reset-crossing-check`` fails on the
+       earlier RTL through ``state`` and ``acknowledge``, and ``make reset-crossing-final`` fails
+       the same way on run r16's routed netlist.

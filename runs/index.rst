@@ -189,3 +189,13 @@ first column.
      - 0
      - 1,224,526
      - 42,213
+   * - `r17 <r17_release_1_5.rst>`_
+     - eae4a8a (flow of 8bfe9c5)
+     - GDS, make signoff, views, release run
+     - +0.069
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1,226,603
+     - 42,480

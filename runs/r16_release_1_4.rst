@@ -14,7 +14,7 @@ in the integration notes did not hold for release 1.3's layout.
 - Flow (c1ee4ad): placement repair runs in an OpenROAD session of its own (see Flow below).
 - Views (505c7a1): the constraint and timing sessions read the parasitics before the constraints.
 
-.. image:: routed.png
+.. image:: routed_r16.png
 
 How it was run
 --------------

@@ -3,56 +3,59 @@
 Channelbill-VTS (`vts`) is the quadrilinear volume texture sampler of a portable 3D-ultrasound
 rendering processor. It steps ray segments through a fine and a coarse brick held in eight
 parity-interleaved SRAM banks, and returns one filtered sample with its gradient every two cycles:
-66.5 million samples per second at 133 MHz. It is one flat block of about 42,200 placed cells and
+66.5 million samples per second at 133 MHz. It is one flat block of about 42,500 placed cells and
 eight `RM_IHPSG13_2P_256x16_c2_bm_bist` two-port SRAMs on IHP SG13G2.
 
-![Routed block (run r16)](runs/routed.png)
+![Routed block (run r17)](runs/routed.png)
 
-Release 1.4 is signed off: `make signoff` (run r16, on commit 505c7a1) gave `SIGNOFF PASS`, with
+Release 1.5 is signed off: `make signoff` (run r17, on commit eae4a8a) gave `SIGNOFF PASS`, with
 setup, hold, clock slew, electrical limits, IR drop, DRC and LVS met at every corner in both modes,
 and the project's own checks passed on the routed block. The release run (`signoff run
 signoff/vts.toml --release`) on its build also gave `SIGNOFF PASS`. The figures below are that
-run's. Its flow stages were built from an empty build folder in a fresh clone at commit c1ee4ad,
-and `make signoff` at 505c7a1 kept them, since no stage's inputs differ between the two commits
-(runs/r16_release_1_4.rst). One requirement is not met, and sign-off does not judge it: the outline
-is 5.68:1 against about 1.6:1 (see the plan, Floorplan). Main differs from commit 505c7a1 in
+run's. Its flow stages were built from an empty build folder in a fresh clone at commit 8bfe9c5,
+and `make signoff` at eae4a8a kept them, since no stage's inputs differ between the two commits
+(runs/r17_release_1_5.rst). One requirement is not met, and sign-off does not judge it: the outline
+is 5.68:1 against about 1.6:1 (see the plan, Floorplan). Main differs from commit eae4a8a in
 documents and run records.
 
-Release 1.4 mends two faults. A core reset alone could leave the register interface without a
-response for ever, or answering SLVERR for ever, because the interface's copy of the core's ready
-fell asynchronously on `rst_n` while about a dozen of its registers read it; the copy is now
-cleared by the register interface reset alone, so a core reset reaches the interface through one
-synchroniser (interface specification, Reset, gives the boundary in `axi_clk` edges). And the test
-control window in the integration notes did not hold for release 1.3's layout; its limits are now
-run r16's, and `make test-control-window` fails when they lie outside the window measured on the
-routed block. The layout is new: the RTL change moved placement and the clock tree, and full-load
-power is 48.57 mW against release 1.3's 48.15 mW.
+Release 1.5 mends two faults at the register handshake. A reset's assertion could load registers
+that the other clock domain reads: the hold gate's enable decoded the register interface's state,
+and the core's read data gate's enable took the inverse of the acknowledge, so a reset reaching one
+of their registers before another raised the enable for a moment. Each enable is now an AND of
+registers that the reset takes towards 0 (plan, Clocks and resets), and `make
+reset-crossing-check` and `make reset-crossing-final` fail on an enable that a reset can raise, on
+the RTL and on the routed netlist. And the crossing assertion on the read data failed on correct
+behaviour at the core reset boundary; it now requires the read data unchanged since the
+acknowledge rose, and the bench sweeps a core reset across register reads and writes. The layout
+is new: full-load power is 48.98 mW against release 1.4's 48.57 mW, and the setup margin is
+0.069 ns against 0.293 ns.
 
 The RTL was frozen at commit dd7cd69 with the outline: core 3499.68 x 616.14 um, die
-3519.84 x 638.82 um, aspect ratio 5.68:1. Three changes followed (see the plan, RTL freeze): the
+3519.84 x 638.82 um, aspect ratio 5.68:1. Four changes followed (see the plan, RTL freeze): the
 stepped position of the ray contexts, for a setup miss in run r06, one weight register in each
-lerp unit, for the worst path of run r07, and the register interface's ready synchroniser, for
-the core reset fault above. Releases are named by commit in the table under Releases.
+lerp unit, for the worst path of run r07, the register interface's ready synchroniser, for a core
+reset that could hang the interface, and the clock gate enables of the hold and read data
+registers, for the reset fault above. Releases are named by commit in the table under Releases.
 
 ## Targets and results
 
-Every figure comes from run r16 (`make signoff` on commit 505c7a1, with the project's checks and
+Every figure comes from run r17 (`make signoff` on commit eae4a8a, with the project's checks and
 `make views` that it runs beside sign-off) unless the row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.52 ns, setup met | met, worst +0.293 ns (fill path edge replication) | sign-off |
-| Shift mode | setup met | met, worst +1.096 ns at slow | sign-off and the views' timing reports |
-| Hold, slow and fast corners | met | met in both modes at every corner, worst +0.027 ns at fast | sign-off |
+| Core clock, slow corner, 5% OCV | 7.52 ns, setup met | met, worst +0.069 ns (fill path write valid to bank 7's write register gate) | sign-off |
+| Shift mode | setup met | met, worst +0.825 ns at slow | sign-off and the views' timing reports |
+| Hold, slow and fast corners | met | met in both modes at every corner, worst +0.055 ns at fast | sign-off |
 | Register clock | 15.04 ns, asynchronous | met, crossings pass | sign-off |
-| Clock slew | 150 ps at typical | 128.4 ps at most | sign-off and `make clock-report` |
-| Clock tree | planned structure | registers: insertion 2.874 ns mean at slow, 2.661 to 3.650 ns (skew 0.988 ns), 0.642 ns skew at typical, 0.438 ns at fast; port registers within 0.252 ns of their mean; SRAM clocks 0.32 to 0.82 ns ahead of the registers they meet, by design | `make clock-report` |
+| Clock slew | 150 ps at typical | 95.1 ps at the registers (sign-off), 119 ps at most over every clock pin with the SRAMs' (clock report) | sign-off and `make clock-report` |
+| Clock tree | planned structure | registers: insertion 2.905 ns mean at slow, 2.647 to 3.391 ns (skew 0.744 ns), 0.483 ns skew at typical, 0.338 ns at fast; port registers within 0.243 ns of their mean; SRAM clocks 0.44 to 0.85 ns ahead of the registers they meet, by design | `make clock-report` |
 | Sample rate | 66.5 M/s, one sample per two cycles | 500 samples per 1000 cycles | bench `workload` in sign-off |
 | Latency, coarse issue to port | at most 15 cycles | 13 cycles on the final netlist | `scripts/latency.py` |
-| Clock gating | at least 92% of flops | 97.8% (6,460 of 6,606 behind 136 gates) | `scripts/clock_gating_share.py` |
-| Power, typical corner | idle at most 15%, partial at most 40% of full | full 48.57 mW, partial 11.79 mW (24.3%), idle 3.97 mW (8.2%) | `scripts/power.py` on the final database and parasitics |
-| Static IR drop | at most 3% per rail | 0.136% on VDD, 0.150% on VSS | sign-off |
-| DRC, LVS | clean, no waiver | DRC clean (the kit's decks with their extra rules, 28 minutes), LVS clean | sign-off |
+| Clock gating | at least 92% of flops | 97.8% (6,460 of 6,608 behind 136 gates) | `scripts/clock_gating_share.py` |
+| Power, typical corner | idle at most 15%, partial at most 40% of full | full 48.98 mW, partial 11.97 mW (24.4%), idle 4.08 mW (8.3%) | `scripts/power.py` on the final database and parasitics |
+| Static IR drop | at most 3% per rail | 0.126% on VDD, 0.140% on VSS | sign-off |
+| DRC, LVS | clean, no waiver | DRC clean (the kit's decks with their extra rules, 25 minutes), LVS clean | sign-off |
 | Antennas | the kit's rules | pass; also with a junction counted only where it joins the net | sign-off, `make antenna-final` |
 | Starting utilization | 52% | 52.1% | floorplan |
 | Outline | about 1.6:1, long side south | 5.68:1 (core 3499.68 x 616.14 um), open item | floorplan |
@@ -60,33 +63,36 @@ Every figure comes from run r16 (`make signoff` on commit 505c7a1, with the proj
 | Read capture registers | within 50 um of wire of their SRAM pin (plan) | all 128, worst 33.2 um | `scripts/check_floorplan.py` on the final database |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified, no routing violation | sign-off |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off |
-| Mutants | sign-off's bars | 30 of 30 caught, 20 of 20 in control logic (one equivalent mutant replaced by proof) | sign-off |
-| Cells | about 31,000 | 29,055 at synthesis (sign-off's count), 42,213 routed (764,361 um2) | sign-off and final report |
+| Mutants | sign-off's bars | 30 of 30 caught, 20 of 20 in control logic (two equivalent mutants replaced by proof) | sign-off |
+| Cells | about 31,000 | 29,151 at synthesis (sign-off's count), 42,480 routed (766,439 um2) | sign-off and final report |
 
-### Release 1.4 against release 1.3
+### Release 1.5 against release 1.4
 
 The power figures are `scripts/power.py` and `scripts/clock_power.py` on each run's final
 database; the others are sign-off's and the clock report's.
 
-| Figure | Release 1.3 (run r15) | Release 1.4 (run r16) |
+| Figure | Release 1.4 (run r16) | Release 1.5 (run r17) |
 |---|---|---|
-| Full load, typical corner | 48.15 mW | 48.57 mW (+0.9%) |
-| Partial | 11.74 mW (24.4%) | 11.79 mW (24.3%) |
-| Idle | 3.88 mW (8.1%) | 3.97 mW (8.2%) |
-| Clock network at full load | 20.02 mW | 20.43 mW |
-| Sign-off `power_mw` (cells and SRAM, whole `workload` run) | 63.138 mW | 63.748 mW |
-| `clk` insertion at the registers at slow, mean | 2.802 ns | 2.874 ns |
-| `clk` register skew at slow, typical, fast | 0.536, 0.338, 0.226 ns | 0.988, 0.642, 0.438 ns |
-| Port register skew at slow (sign-off) | 0.257 ns | 0.219 ns |
-| Setup slack, slow corner | +0.270 ns | +0.293 ns |
-| Hold slack, fast corner | +0.051 ns | +0.027 ns |
-| Clock pin slew, typical corner | 91.4 ps | 128.4 ps |
-| Test control window, `clk`, published | 1.8 to 5.8 ns (not met at slow) | 2.3 to 6.3 ns |
+| Full load, typical corner | 48.57 mW | 48.98 mW (+0.8%) |
+| Partial | 11.79 mW (24.3%) | 11.97 mW (24.4%) |
+| Idle | 3.97 mW (8.2%) | 4.08 mW (8.3%) |
+| Clock network at full load | 20.43 mW | 20.60 mW |
+| Sign-off `power_mw` (cells and SRAM, whole `workload` run) | 63.748 mW | 64.135 mW |
+| `clk` insertion at the registers at slow, mean | 2.874 ns | 2.905 ns |
+| `clk` register skew at slow, typical, fast | 0.988, 0.642, 0.438 ns | 0.744, 0.483, 0.338 ns |
+| Port register skew at slow (sign-off) | 0.219 ns | 0.314 ns |
+| Setup slack, slow corner | +0.293 ns | +0.069 ns |
+| Hold slack, fast corner | +0.027 ns | +0.055 ns |
+| Clock pin slew at the registers, typical corner (sign-off) | 128.4 ps | 95.1 ps |
+| Static IR drop, VDD and VSS | 0.136%, 0.150% | 0.126%, 0.140% |
+| Cells at synthesis, routed | 29,055, 42,213 | 29,151, 42,480 |
+| Test control window, `clk`, published | 2.3 to 6.3 ns | 2.1 to 6.1 ns |
+| Test control window, `axi_clk`, published | 0.3 to 12.9 ns | 0.3 to 12.8 ns |
 
-The RTL change removed two registers and a gate, and the placement and clock tree that followed
-came out worse balanced: the tap crossbar's return slices, whose leaves spread 470 to 606 um, took
-repeaters from the tree stage's slew repair and arrive last (3.650 ns at slow), and one lerp stage
-leaf kept 0.163 ns of slew at slow behind the largest buffer. Sign-off's clock checks pass.
+The RTL change added two registers and moved placement and the clock tree. The tree stage met its
+slew aim this time (0.135 ns at slow), and the tree is better balanced than release 1.4's. The
+worst setup path is now the fill path's write valid to bank 7's write register gate, at 0.069 ns.
+Full-load power rose by 0.41 mW, 0.17 mW of it in the clock network.
 
 ## Releases
 
@@ -100,6 +106,7 @@ the release run's on the same build. The record commit holds the run's figures.
 | 1.2 | a2aa0ef | 1ad2937 | r10 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Bench checks that catch every drawn mutant at seeds 1 and 2, the timing exceptions traced by endpoint group with assertions on the crossing data, scan shift timing models and a check of the views' GDS; the same layout as 1.1 |
 | 1.3 | 32b4edc | 39382b9 | r15 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Clock network power: leaf buffers sized to their registers, the tree in `sg13g2_buf_4` with half-full leaves merged, the SRAM clocks left early; read capture registers held while hold repair legalizes; views' constraints for each mode at each corner. Full load 53.10 to 48.15 mW, clock network 24.66 to 20.02 mW |
 | 1.4 | 505c7a1 | 0efb078 | r16 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | A core reset reaches the register interface only through its ready synchroniser, so it can no longer hang the interface; the reset crossing check; the test control window check against the published limits, with wire scaling; placement repair in a session of its own; views' constraints chosen with parasitics. Full load 48.57 mW |
+| 1.5 | eae4a8a | (record commit) | r17 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | No reset's assertion can open the hold or read data gate; the reset crossing check judges those enables on the RTL and on the routed netlist; the read data crossing assertion at the core reset boundary; the bench sweeps a core reset across register reads and writes. Full load 48.98 mW |
 
 ## Closed and open
 
@@ -111,15 +118,27 @@ Closed:
   registers placed under their SRAM pins, a planned clock tree held to sign-off's clock slew
   limit, hold repair at both corners, antenna diodes at the SRAM inputs and a post-route ECO
   stage that runs its rounds until timing and limits are met (`flow/`).
-- `make signoff` on commit 505c7a1 over flow stages built from an empty build folder (run r16),
+- `make signoff` on commit eae4a8a over flow stages built from an empty build folder (run r17),
   with `runs/signoff.csv` recorded, the hand-off views with their read-back (`make views`), and
-  the release run on its build (runs/r16_release_1_4.rst).
+  the release run on its build (runs/r17_release_1_5.rst).
 - A core reset reaches the register interface only through its ready synchroniser, which only the
   register interface reset clears, and the interface specification (Reset) gives the outcome at
   the boundary in `axi_clk` edges. `make reset-crossing-check` fails where a register of one clock
   reads a register that the other domain's reset clears other than through a synchroniser's first
   stage; it fails on the RTL of release 1.3 with 47 register bits. The bench fails any access that
   transfers before the restart after a register interface reset ends.
+- No reset's assertion can load a register that the other domain reads: the hold gate and the
+  core's read data gate are each enabled by an AND of registers that the reset takes towards 0.
+  The reset crossing check also fails where such a register's load enable has a path from a
+  register that its own reset clears with the polarity that raises it, on the RTL
+  (`make reset-crossing-check`) and on the routed netlist (`make reset-crossing-final`). Both fail
+  on release 1.4, through the register interface's `state` and the core's `acknowledge`.
+- The crossing assertion on the read data allows a read taken after a core reset has cleared the
+  acknowledge, as long as the read data has not changed since the acknowledge rose, and a new
+  assertion holds the core's read data gate closed while the acknowledge is high. The `core_reset`
+  bench run sweeps a core reset across 31 register reads and 16 writes and judges each response by
+  the interface specification's edge rule; `make crossing-check` fails unless some read is taken
+  after a core reset.
 - The clock network's power split by level and by register group, with each group's open-gate and
   change edges (`scripts/clock_power.py`, plan, Clock network power), on the routed block and on
   the clock tree stage, and the fixes it pointed to: leaf sizing, the tree in `sg13g2_buf_4`,
@@ -130,7 +149,7 @@ Closed:
   distance, the strict antenna reading, the clock report at three corners, the test control
   window against the limits that the integration notes publish, with the parasitics scaled by
   0.88 and 1.12 as well (it fails on release 1.3's layout against that release's 1.8 ns), the reset
-  crossing check, the committed table of timing exceptions compared with the routed block, and the
+  crossing check on the RTL and on the routed netlist, the committed table of timing exceptions compared with the routed block, and the
   clock network's power by level.
 - Bench checks of the register interface's restart after a reset and of the time at which a held
   fill beat is released, which catch the four mutants that survived at seeds 1 and 2 (plan,
@@ -144,10 +163,10 @@ Open:
 - The outline's aspect ratio, which can't meet 1.6:1 with one row of eight banks at 52% (plan,
   Floorplan). It stands in `signoff/pending`.
 - Full-load power was to fall 10% from release 1.2, to 47.8 mW. Release 1.3 gave 48.15 mW
-  (run r15), 0.35 mW above, and release 1.4 gives 48.57 mW (run r16), 0.77 mW above, since its new
-  placement and clock tree cost 0.41 mW in the clock network. What is left of the clock network is
-  mostly fixed by the registers that capture at full load: in run r16 their clock pins take
-  9.97 mW and the clock wires 3.39 mW of its 20.43 mW. Four changes
+  (run r15), 0.35 mW above, release 1.4 48.57 mW (run r16), and release 1.5 gives 48.98 mW
+  (run r17), 1.18 mW above, since each RTL change moved placement and the clock tree. What is left
+  of the clock network is mostly fixed by the registers that capture at full load: in run r17 their
+  clock pins take 9.98 mW and the clock wires 3.40 mW of its 20.60 mW. Four changes
   were carried to sign-off: leaf sizing (run r11, 49.65 mW), the tree in `sg13g2_buf_4` with merged
   leaves (run r13, 48.80 mW), early SRAM clocks (run r15), and with them a clock gate of its own
   for each bank's write address and data (run r14, 48.97 mW), whose netlist change moved placement
@@ -157,28 +176,28 @@ Open:
 - Release 1.0 (run r07) places 91 of the 128 read-capture registers farther than the plan's
   50 um of wire from their SRAM pin (worst 543 um), and the strict antenna reading finds two nets
   into bank 0's SRAM at cumulative ratios of 231.8 and 261.4 against 200 on its GDS. Releases
-  1.1 to 1.4 have neither miss.
-- The clock tree of release 1.4 is worse balanced than release 1.3's: register skew at slow is
-  0.988 ns against 0.536 ns. The tree stage's slew repair left one lerp stage leaf at 0.163 ns at
-  slow behind `sg13g2_buf_16` (its aim is 0.135 ns, a margin for sign-off's 150 ps at typical),
-  and on the routed block six clock pins read over 0.150 ns at slow, the worst 0.179 ns at the tap
-  crossbar's `return_replace[23]`, which is also the latest register (3.650 ns). At typical that
-  pin reads 128.4 ps, within sign-off's limit. Hold at fast has 27 ps of margin (release 1.3: 51).
+  1.1 to 1.5 have neither miss.
+- The clock tree of release 1.5 is better balanced than release 1.4's but not as well as release
+  1.3's: register skew at slow is 0.744 ns against 0.988 and 0.536 ns. On the routed block two
+  SRAM clock pins read over 0.150 ns at slow, the worst 0.185 ns at bank 5's `A_CLK`, and 0.119 ns
+  at typical. Setup at slow has 69 ps of margin (release 1.4: 293), on the fill path's write valid
+  into bank 7's write register gate.
 - Sign-off holds `scan_en` and `test_mode` constant in both modes and does not time their
   changes, and the flow times no hold from them. `make test-control-window` times them on the
-  final database instead, against the limits in the integration notes: in run r16 the narrowest
-  window is 2.277 to 6.325 ns after a rising edge of `clk` at the pin, at slow with the parasitics
-  scaled by 1.12, around the published 2.3 to 6.3 ns.
-- Two clock-gate enables can glitch while their own domain's reset asserts, and the registers
-  behind them are read by the other domain, which keeps running; the reset crossing check does not
-  cover this, since it judges only registers of the running domain. This was found by reasoning
-  and no test shows it. On a register interface reset, `state` clears and the acknowledge
-  synchroniser sets at the same moment, so the hold gate's enable can pulse if the first is
-  faster; an edge of `axi_clk` inside that pulse can reload a hold register while the core applies
-  the interrupted write. On a core reset, the acknowledge can clear before `ready`, so the core's
-  read data gate can pulse and change the read data while the register interface takes it for a
-  response at the boundary. Each needs the reset to assert within a gate's setup window of a clock
-  edge.
+  final database instead, against the limits in the integration notes: in run r17 the narrowest
+  window is 2.043 to 6.188 ns after a rising edge of `clk` at the pin, at slow with the parasitics
+  scaled by 1.12, around the published 2.1 to 6.1 ns. The window moves with each layout, so the
+  published limits changed from release 1.4's 2.3 to 6.3 ns, and for `axi_clk` from 0.3 to 12.9 ns
+  to 0.3 to 12.8 ns.
+- A core reset that asserts while the core performs a read can still return a partly cleared
+  word with OKAY, found by reasoning and shown by no test. In run r17 the reset reaches the
+  earliest configuration registers 0.37 ns before the registers of the read data gate's enable
+  and the acknowledge, at slow (read in a timer session, not a committed check). At a core edge
+  inside that span the read data can load a word that the reset has partly cleared while the
+  acknowledge rises, and the acknowledge then falls when the reset reaches it. The register
+  interface answers OKAY only if its synchroniser samples that short pulse. Raising the
+  acknowledge one edge after the read data loads, with the reset tree's spread checked in timing
+  against one core period, would close this. It was not done.
 - The crossing assertions run on the RTL only, from one seed and without delays. The argument that
   the register file's nine clock-gate enables can't glitch from a changing hold register was
   checked once in a timer session and is not a committed check.
@@ -202,9 +221,8 @@ machine of run r16.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
 signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
-checks on the routed block and `make views`. It runs outside CI. In run r16 the flow took
-31 minutes from synthesis to GDS, with another flow run beside it, and the sign-off run
-28 minutes, most of it DRC.
+checks on the routed block and `make views`. It runs outside CI. In run r17 the flow took
+32 minutes from synthesis to GDS, and the sign-off run about 25 minutes, most of it DRC.
 
 | Target | What it does |
 |---|---|
@@ -219,7 +237,8 @@ checks on the routed block and `make views`. It runs outside CI. In run r16 the 
 | `make test-control-window` | The time after a clock edge in which `scan_en` and `test_mode` may change, at slow and fast, on the routed block with its parasitics as extracted and scaled by 0.88 and 1.12; fails unless the integration notes' limits lie inside it |
 | `make antenna-final` | The kit's antenna rules on the final GDS, with a diode or junction counted only where it joins the net |
 | `make views` | Hand-off views of the routed block in `build/views/`, with their timing reports and read-back |
-| `make reset-crossing-check` | Fails where a register of one clock reads a register that the other domain's reset clears, other than through a synchroniser's first stage, on the elaborated RTL |
+| `make reset-crossing-check` | Fails where a register of one clock reads a register that the other domain's reset clears, other than through a synchroniser's first stage, or where a register read by the other domain has a load enable that its own reset's assertion can raise, on the elaborated RTL |
+| `make reset-crossing-final` | The same check on the routed netlist, with each cell's Liberty function |
 | `make crossing-check` | The testbench on the RTL with assertions that the register handshake's held data stays still while the other clock may load it |
 | `make exception-table`, `exception-check` | Write the table of timing exceptions by endpoint group (`doc/exception_table.rst`) from the routed block, or compare the committed table with it |
 | `make ci` | The test command |
