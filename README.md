@@ -106,7 +106,7 @@ the release run's on the same build. The record commit holds the run's figures.
 | 1.2 | a2aa0ef | 1ad2937 | r10 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Bench checks that catch every drawn mutant at seeds 1 and 2, the timing exceptions traced by endpoint group with assertions on the crossing data, scan shift timing models and a check of the views' GDS; the same layout as 1.1 |
 | 1.3 | 32b4edc | 39382b9 | r15 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Clock network power: leaf buffers sized to their registers, the tree in `sg13g2_buf_4` with half-full leaves merged, the SRAM clocks left early; read capture registers held while hold repair legalizes; views' constraints for each mode at each corner. Full load 53.10 to 48.15 mW, clock network 24.66 to 20.02 mW |
 | 1.4 | 505c7a1 | 0efb078 | r16 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | A core reset reaches the register interface only through its ready synchroniser, so it can no longer hang the interface; the reset crossing check; the test control window check against the published limits, with wire scaling; placement repair in a session of its own; views' constraints chosen with parasitics. Full load 48.57 mW |
-| 1.5 | eae4a8a | (record commit) | r17 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | No reset's assertion can open the hold or read data gate; the reset crossing check judges those enables on the RTL and on the routed netlist; the read data crossing assertion at the core reset boundary; the bench sweeps a core reset across register reads and writes. Full load 48.98 mW |
+| 1.5 | eae4a8a | 5d8532b | r17 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | No reset's assertion can open the hold or read data gate; the reset crossing check judges those enables on the RTL and on the routed netlist; the read data crossing assertion at the core reset boundary; the bench sweeps a core reset across register reads and writes. Full load 48.98 mW |
 
 ## Closed and open
 
