@@ -216,8 +216,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's unit t
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
 four-state reset, reset crossing, latency and scan shift checks, and the crossing assertions. On
-a clean clone of commit 0efb078 it took 4.9 minutes on 8 threads with an empty `HOME`, on the
-machine of run r16.
+a clean clone of commit 5cb137d it took 4.5 minutes on 8 threads with an empty `HOME`, on the
+machine of run r17.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
 signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
