@@ -53,6 +53,7 @@ module register_file #(
   logic                request_sync;
   logic                low_acknowledge_sync;
   logic                ready;
+  logic                served;
   logic                acknowledge;
   logic                unacknowledged;
   logic [31:0]         read_data;
@@ -131,12 +132,17 @@ module register_file #(
   );
 
   // Become ready only after the port has seen ready low with its request down
-  // Unacknowledged is the inverse of acknowledge but is cleared by the reset, so that every term of the access
-  // enable is cleared and a reset's assertion can only lower it. It differs from ~acknowledge only until the
-  // request is first seen low after a reset, and ready rises no earlier.
+  // Served marks the edge at which the access was performed, and the acknowledge follows it one edge later, so
+  // the port never sees the acknowledge rise at the edge at which read_data loads or the hold registers are read.
+  // A reset that reaches the registers at different times can then load a cleared word into read_data only at an
+  // edge after which served and the acknowledge are cleared before the next edge, so no acknowledge rises with it.
+  // Unacknowledged is the inverse of served but is cleared by the reset, so that every term of the access enable
+  // is cleared and a reset's assertion can only lower it. It differs from ~served only until the request is first
+  // seen low after a reset, and ready rises no earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
+      served <= 1'b0;
       acknowledge <= 1'b0;
       unacknowledged <= 1'b0;
     end else begin
@@ -144,12 +150,13 @@ module register_file #(
         ready <= 1'b1;
       end
       if (access) begin
-        acknowledge <= 1'b1;
+        served <= 1'b1;
         unacknowledged <= 1'b0;
       end else if (!request_sync) begin
-        acknowledge <= 1'b0;
+        served <= 1'b0;
         unacknowledged <= 1'b1;
       end
+      acknowledge <= served;
     end
   end
 
@@ -181,7 +188,7 @@ module register_file #(
   end
 
   // Read data register
-  // It has no reset and stays unchanged while the acknowledge is high.
+  // It has no reset, loads one edge before the acknowledge rises and stays unchanged until the acknowledge falls.
   clock_gate u_read_data_gate (
     .clk         (clk),
     .enable      (read_access),
