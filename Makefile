@@ -179,13 +179,27 @@ reset-crossing-check:
 reset-crossing-final: final
 	python3 scripts/reset_crossing.py --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/reset_crossing_final
 
+# The register file under a core reset that reaches the configuration registers before the handshake
+.PHONY: reset-skew-check
+reset-skew-check:
+	python3 scripts/reset_skew.py --out build/checks/reset_skew
+
+# Each reset's assertion spread over its registers on the routed block, at both corners
+.PHONY: reset-spread
+reset-spread: final
+	for corner in slow fast; do \
+	  SPREAD_CORNER=$$corner SPREAD_DB=$(FLOW_BUILD)/final/vts.odb SPREAD_SPEF=$(FLOW_BUILD)/final/vts.spef \
+	    SPREAD_SDC="flow/constraints/func.sdc flow/constraints/func_case.sdc flow/constraints/interface.sdc" \
+	    openroad -no_init -exit scripts/reset_spread.tcl || exit 1; \
+	done
+
 # Register handshake crossings under assertions, on the RTL
 .PHONY: crossing-check
 crossing-check:
 	python3 scripts/crossing_assertions.py --out build/checks/crossing --threads 3
 
 # Continuous integration
-ci: model-test function flow-ci gating-check reset-check reset-crossing-check latency-check scan-check crossing-check
+ci: model-test function flow-ci gating-check reset-check reset-crossing-check reset-skew-check latency-check scan-check crossing-check
 
 # Checks on the routed block
 .PHONY: signoff final-checks scan-final latency-final power-final floorplan-final antenna-final
@@ -233,7 +247,7 @@ exception-check: final
 	  --out build/checks/exception_table/exception_table.rst --work build/checks/exception_table
 	diff -u doc/exception_table.rst build/checks/exception_table/exception_table.rst
 
-final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check reset-crossing-check reset-crossing-final views exception-check
+final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check reset-crossing-check reset-crossing-final reset-skew-check reset-spread views exception-check
 
 # Sign-off
 # The block is rebuilt to GDS, then the sign-off command and the project's checks run on it side by side. The checks' log is printed when both have ended. Every check runs even when one fails, and the target fails if any did.

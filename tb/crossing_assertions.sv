@@ -13,7 +13,8 @@ module crossing_assertions (
   input logic [3:0]  hold_strobe,
   input logic [31:0] read_data,
   input logic        read_data_gate,
-  input logic        read_data_load
+  input logic        read_data_load,
+  input logic        access
 );
 
   // Watch the hold registers as one word
@@ -71,6 +72,14 @@ module crossing_assertions (
   read_data_gate_before_acknowledge : assert property (
       @(posedge clk) disable iff (!core_armed) read_data_gate |-> !acknowledge)
     else $error("CROSSING FAIL: the core's read data gate opened while the acknowledge was high");
+
+  // Raise the acknowledge one edge after the access, never at the edge at which read_data loads or the hold
+  // registers are read
+  // A reset that reaches the registers at different times can corrupt what loads at the access edge; the
+  // acknowledge must then come from a register that the reset clears before the next edge.
+  acknowledge_after_access : assert property (
+      @(posedge clk) disable iff (!core_armed) access |=> !acknowledge)
+    else $error("CROSSING FAIL: the acknowledge rose at the edge at which the core performed the access");
 
   // Time the read data and the acknowledge
   // Changes are compared by time, so that read data loaded at the edge at which the acknowledge rises counts as
@@ -155,5 +164,6 @@ bind register_file crossing_assertions u_crossing_assertions (
   .hold_strobe    (hold_strobe),
   .read_data      (read_data),
   .read_data_gate (u_read_data_gate.enable),
-  .read_data_load (u_port.u_read_data_gate.enable && !u_port.respond_error)
+  .read_data_load (u_port.u_read_data_gate.enable && !u_port.respond_error),
+  .access         (access)
 );

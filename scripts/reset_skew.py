@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+# Reset skew simulation of the register file
+
+import argparse
+import os
+import re
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_sim as sim  # noqa: E402
+
+NAME = "reset skew"
+RTL = ["rtl/clock_gate.sv", "rtl/bit_synchronizer.sv", "rtl/axi_register_port.sv", "rtl/register_file.sv"]
+BENCH = "reset_skew_tb.sv"
+BENIGN = re.compile(r"sorry: constant selects in always_\* processes are not fully supported")
+SUMMARY = re.compile(r"^RESET SKEW: (\d+) trials, (\d+) OKAY, (\d+) SLVERR, (\d+) exposed, (\d+) wrong$", re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Simulate the register file with a core reset that reaches the "
+                                                 "configuration registers before the handshake registers, and "
+                                                 "judge each read by the interface specification's reset rule.")
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE",
+                        help="use FILE in place of the RTL file of the same name")
+    parser.add_argument("--out", default="build/checks/reset_skew", help="build folder")
+    args = parser.parse_args()
+    start = time.monotonic()
+
+    try:
+        sim.need_tool("iverilog")
+        sim.need_tool("vvp")
+        os.makedirs(args.out, exist_ok=True)
+
+        # Sources, with any replacements
+        rtl = [os.path.join(sim.ROOT, path) for path in RTL]
+        for replacement in args.replace:
+            sim.need_file(replacement, "replacement")
+            matches = [i for i, path in enumerate(rtl) if os.path.basename(path) == os.path.basename(replacement)]
+            if len(matches) != 1:
+                raise sim.CheckError(f"{replacement} replaces no RTL file of the register file")
+            rtl[matches[0]] = os.path.abspath(replacement)
+            sim.say(NAME, f"{os.path.basename(replacement)} taken from {replacement}")
+        sources = [sim.need_file(sim.GATE_MODEL, "clock gate model")]
+        sources += [sim.need_file(path, "RTL file") for path in rtl]
+        sources.append(sim.need_file(os.path.join(sim.SIM_DIR, BENCH), "testbench"))
+
+        # Compile
+        image = os.path.join(args.out, "reset_skew.vvp")
+        if os.path.exists(image):
+            os.remove(image)
+        log = os.path.join(args.out, "compile.log")
+        sim.run(NAME, ["iverilog", "-g2012", "-o", image, "-s", "reset_skew_tb"] + sources, log)
+        with open(log) as handle:
+            messages = [line for line in handle.read().splitlines() if line.strip()]
+        other = [line for line in messages if not BENIGN.search(line)]
+        for line in other[:20]:
+            print(f"  {line}", flush=True)
+        if any(re.search(r"error|sorry|warning", line, re.I) for line in other):
+            raise sim.CheckError(f"iverilog reported errors, warnings or unsupported code, see {log}")
+        sim.need_file(image, "compiled image")
+
+        # Simulate
+        log = os.path.join(args.out, "simulation.log")
+        seconds = sim.run(NAME, ["vvp", "-n", image], log, timeout=600)
+        with open(log) as handle:
+            text = handle.read()
+    except sim.CheckError as error:
+        sim.fail(NAME, str(error))
+
+    wrong_lines = [line for line in text.splitlines() if line.startswith("RESET SKEW WRONG")]
+    for line in wrong_lines[:20]:
+        print(line.rstrip(), flush=True)
+    if len(wrong_lines) > 20:
+        print(f"  ... {len(wrong_lines) - 20} more, see {log}", flush=True)
+    bench_failure = [line for line in text.splitlines() if line.startswith("RESET SKEW FAIL:")]
+    summary = SUMMARY.search(text)
+    passed = re.search(r"^RESET SKEW PASS$", text, re.M) is not None
+    print(f"reset skew: simulated in {seconds:.0f} s, {time.monotonic() - start:.0f} s in all")
+    if bench_failure:
+        print(f"FAIL {NAME}: {bench_failure[0].removeprefix('RESET SKEW FAIL: ')}, see {log}", flush=True)
+        return 1
+    if not summary:
+        print(f"FAIL {NAME}: the simulation printed no summary, see {log}", flush=True)
+        return 1
+    trials, okay, errors, exposed, wrong = (int(value) for value in summary.groups())
+    figures = f"{trials} reads, {okay} OKAY, {errors} SLVERR, {exposed} with the read inside the spread"
+    if wrong or not passed:
+        print(f"FAIL {NAME}: {wrong} reads answered against the reset rule ({figures}), see {log}", flush=True)
+        return 1
+    if exposed == 0:
+        print(f"FAIL {NAME}: no read was performed inside the reset's spread with an axi_clk edge after it "
+              f"({figures}), so the case was not reached", flush=True)
+        return 1
+    print(f"PASS {NAME}: every read answered by the reset rule ({figures})", flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
