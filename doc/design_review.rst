@@ -151,3 +151,14 @@ with the change that followed and the run that covers it. Bench runs are named b
        ``request_sync`` and ``unacknowledged``.
      - ``make reset-crossing-check`` on the RTL, ``make reset-crossing-final`` on the routed
        netlist; ``core_reset`` and ``make crossing-check`` for reads across a core reset
+   * - 19
+     - The core loaded ``read_data`` and raised its acknowledge at the same edge. A core reset that
+       reached the configuration registers before the handshake registers could make ``read_data``
+       load a cleared word while the acknowledge rose and fell again, and the port could answer
+       OKAY with that word if its synchroniser caught the pulse. Found by reasoning after release
+       1.5, not by a review.
+     - high
+     - The acknowledge rises from a register ``served`` one edge after the access, and the reset's
+       spread over its registers is timed against half a period on the routed block.
+     - ``make reset-skew-check``, ``make crossing-check`` (``acknowledge_after_access``),
+       ``make reset-spread`` on the routed block

@@ -266,8 +266,8 @@ extraction at each corner. In run r17 the change window, where all three allow a
      - 0.221 to 12.849
      - 0.138 to 13.902
 
-Change both ports between 2.1 ns and 6.1 ns after a rising edge of ``clk`` at the block's pin,
-and between 0.3 ns and 12.8 ns after a rising edge of ``axi_clk``. A sooner change reaches scan
+Change both ports between 2.2 ns and 5.1 ns after a rising edge of ``clk`` at the block's pin,
+and between 0.3 ns and 12.4 ns after a rising edge of ``axi_clk``. A sooner change reaches scan
 enable and reset pins before the clock tree has delivered that edge, and a later one misses the
 next edge's setup. ``make test-control-window`` fails unless these limits lie inside the window at
 both corners with each of the three sets of parasitics.

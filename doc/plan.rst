@@ -158,7 +158,8 @@ Each reset asserts asynchronously and releases through a two-stage ``reset_synch
 own domain, which ``test_mode`` bypasses. The only data crossing is the register access handshake.
 It is four-phase and idles low. The register interface raises a request after loading its hold
 registers (address, data, strobes, direction, without reset), the core performs the access once
-and raises an acknowledge while it holds the read data stable, and both fall in turn. The core
+and sets a register ``served`` at that edge, raises its acknowledge from ``served`` one edge later
+while it holds the read data stable, and both fall in turn. The core
 side has a ready flop, cleared by the core reset, that it sets only once the request is low and the
 register interface has confirmed through a synchroniser that it has seen ready low. The register
 interface sees a core reset only through its synchronised copy of ready, which only its own reset
@@ -172,7 +173,24 @@ reset of their own domain must not load them. Each of their clock gates is enabl
 registers that the reset takes towards 0: the port's ``idle`` flag (cleared, in place of a decode of
 the state) and the inverses of its two synchronisers (set), and the core's ``ready``,
 ``request_sync`` and ``unacknowledged`` (all cleared, ``unacknowledged`` standing in for the
-inverse of the acknowledge). However the reset reaches these registers, the enable can only fall.
+inverse of ``served``). However the reset reaches these registers, the enable can only fall.
+
+No register that tells the other domain to take data changes at the edge at which that data is
+loaded or read. The hold registers load at the edge at which the port leaves IDLE, and the request
+rises at the next edge at the earliest. The core loads ``read_data``, or reads the hold registers
+for a write, at the access edge, and its acknowledge rises one edge later. A core reset that
+reaches the configuration registers just before the access edge can make ``read_data`` load a
+cleared or partly cleared word, but it then reaches ``served`` or the acknowledge before the next
+edge, so the acknowledge does not rise and the port answers SLVERR. A reset that arrives between
+the two edges leaves the word from before the reset in ``read_data``, and an acknowledge that rises
+and is cleared at once can only return that word. This needs the reset's assertion to reach all
+of its registers within much less than a period: ``scripts/reset_spread.tcl`` times the fall from
+each reset synchroniser to every reset pin behind it on the routed block, at slow and fast, and
+fails if the spread exceeds half the period of the reset's clock (3.76 ns for ``rst_n``,
+7.52 ns for ``axi_rst_n``). The other half covers the clock skew between the registers and their
+setup and recovery times. The register interface takes ``axi_rdata`` at the edge at which it drops
+its request; its own reset clears both ``axi_rdata`` and ``axi_rvalid``, so a partial load there is
+never presented.
 
 The block is one flat level, so its timing is already flat and no budget is split between levels.
 
@@ -782,14 +800,10 @@ Why each group is safe
        first stage loads a constant 1 and the second stage loads the first stage's 0, so a
        release close to the edge can only delay the release by one cycle. The bound keeps the
        reset net within one core period.
-   * - ``sg13g2_mux2_1`` inputs (``func`` only)
+   * - ``sg13g2_mux2_1`` and ``sg13g2_mux2_2`` inputs (``func`` only)
      - ``interface.sdc`` 60, 62
      - These are the ``test_mode`` bypass gates of the synchronisers, where ``test_mode = 0``
        stops the path. They hold no state.
-   * - ``sg13g2_antennanp`` (``shift`` and the flow)
-     - ``interface.sdc`` 60, 62
-     - Antenna diodes that routing placed on the bypassed reset nets. They hold no state, and the
-       bound only reaches the wire to them.
    * - Every other reset pin (``shift`` and the flow)
      - ``interface.sdc`` 60, 62
      - In shift mode ``test_mode`` bypasses the synchronisers, and the tester holds both resets
@@ -817,8 +831,8 @@ Why each group is safe
        hold register that changes then cannot glitch an enable or set the flag.
    * - ``u_port.axi_rdata`` (``D``)
      - ``interface.sdc`` 88, 90
-     - ``read_data`` is loaded in the access cycle, in the edge in which the acknowledge rises,
-       and stays unchanged while the acknowledge is high. Its paths are bounded to 7.52 ns, while
+     - ``read_data`` is loaded at the access edge, one edge before the acknowledge rises, and
+       stays unchanged while the acknowledge is high. Its paths are bounded to 7.52 ns, while
        the port loads ``axi_rdata`` at least two ``axi_clk`` periods later, after seeing the
        acknowledge through two flops. The port drops its request in that edge, so the
        acknowledge is still high. Bits 12 to 15 and 28 to 31 read as 0 and have no register.
@@ -866,6 +880,10 @@ runs:
    * - ``read_data_gate_before_acknowledge``
      - ``clk``
      - the core's read data gate is enabled only while the acknowledge is low
+   * - ``acknowledge_after_access``
+     - ``clk``
+     - the acknowledge is still low after the edge at which the core performs an access, so it
+       never rises at the edge at which ``read_data`` loads or the hold registers are read
    * - ``read_data_taken_stable``
      - ``axi_clk``
      - the port's read data gate opens for core data only while ``read_data`` is unchanged since
@@ -945,6 +963,19 @@ The second is a register that the other domain reads, that its own reset does no
 clock gate or register enable has a path from a register that the reset clears with the polarity
 that raises the enable as that register takes its reset value.
 
+Two checks cover a reset that reaches its registers at different times. ``scripts/reset_skew.py``
+(``make reset-skew-check``) simulates the register file in Icarus Verilog with a core reset that
+reaches the configuration registers 0.40 ns before the rest of the register file. It forces those
+registers to their reset value first and lowers the register file's ``rst_n`` 0.40 ns later. It
+reads ``VOLUME_SIZE_XY`` 4,800 times, with the reset placed 0.05 to 0.35 ns before each of the
+first eight core edges after the address transfer and ``axi_clk`` (15.24 ns) moved in 0.05 ns steps
+against ``clk``. Each read is judged by the interface specification's Reset rule: OKAY only with
+the value from before the reset and at edge 3 or earlier, otherwise SLVERR. The check fails on a
+wrong response, and also when no read was performed inside the spread with an ``axi_clk`` edge
+after it. On the RTL of release 1.5 it fails with 12 reads answered OKAY with 0x00000000.
+``scripts/reset_spread.tcl`` (``make reset-spread``) is the timing side, described under Clocks and
+resets.
+
 The scripts simulate with the testbench's own models: the SRAM model
 (``tb/RM_IHPSG13_2P_256x16_c2_bm_bist.sv``, which the sign-off configuration also names) in the
 netlist runs of the latency and power scripts, and the clock-gate model
@@ -1015,3 +1046,10 @@ Changes after the freeze:
        registers, or a cleared word into the read data. ``make reset-crossing-check`` fails on the
        earlier RTL through ``state`` and ``acknowledge``, and ``make reset-crossing-final`` fails
        the same way on run r16's routed netlist.
+   * - The core sets a register ``served`` at the edge at which it performs an access, and raises
+       its acknowledge from it one edge later, for reads and writes.
+     - A core reset that reached the configuration registers before the handshake registers could
+       make ``read_data`` load a cleared word at the access edge while the acknowledge rose for a
+       moment, and the port could answer OKAY with that word. ``make reset-skew-check`` fails on
+       the earlier RTL with 12 such reads, and the assertion ``acknowledge_after_access`` fails
+       in every bench run.
