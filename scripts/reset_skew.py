@@ -15,12 +15,15 @@ RTL = ["rtl/clock_gate.sv", "rtl/bit_synchronizer.sv", "rtl/axi_register_port.sv
 BENCH = "reset_skew_tb.sv"
 BENIGN = re.compile(r"sorry: constant selects in always_\* processes are not fully supported")
 SUMMARY = re.compile(r"^RESET SKEW: (\d+) trials, (\d+) OKAY, (\d+) SLVERR, (\d+) exposed, (\d+) wrong$", re.M)
+AXI_SUMMARY = re.compile(r"^RESET SKEW AXI: (\d+) trials, (\d+) exposed, (\d+) wrong$", re.M)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Simulate the register file with a core reset that reaches the "
-                                                 "configuration registers before the handshake registers, and "
-                                                 "judge each read by the interface specification's reset rule.")
+                                                 "configuration registers before the handshake registers, and a "
+                                                 "register interface reset that reaches the port's state register "
+                                                 "first, and judge each outcome by the interface specification's "
+                                                 "reset rules.")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="use FILE in place of the RTL file of the same name")
     parser.add_argument("--out", default="build/checks/reset_skew", help="build folder")
@@ -75,24 +78,34 @@ def main():
         print(f"  ... {len(wrong_lines) - 20} more, see {log}", flush=True)
     bench_failure = [line for line in text.splitlines() if line.startswith("RESET SKEW FAIL:")]
     summary = SUMMARY.search(text)
+    axi_summary = AXI_SUMMARY.search(text)
     passed = re.search(r"^RESET SKEW PASS$", text, re.M) is not None
     print(f"reset skew: simulated in {seconds:.0f} s, {time.monotonic() - start:.0f} s in all")
     if bench_failure:
         print(f"FAIL {NAME}: {bench_failure[0].removeprefix('RESET SKEW FAIL: ')}, see {log}", flush=True)
         return 1
-    if not summary:
-        print(f"FAIL {NAME}: the simulation printed no summary, see {log}", flush=True)
+    if not summary or not axi_summary:
+        print(f"FAIL {NAME}: the simulation printed no summary of {'core' if not summary else 'register interface'} "
+              f"reset trials, see {log}", flush=True)
         return 1
     trials, okay, errors, exposed, wrong = (int(value) for value in summary.groups())
-    figures = f"{trials} reads, {okay} OKAY, {errors} SLVERR, {exposed} with the read inside the spread"
-    if wrong or not passed:
-        print(f"FAIL {NAME}: {wrong} reads answered against the reset rule ({figures}), see {log}", flush=True)
-        return 1
+    axi_trials, axi_exposed, axi_wrong = (int(value) for value in axi_summary.groups())
+    figures = (f"core reset: {trials} reads, {okay} OKAY, {errors} SLVERR, {exposed} with the read inside the "
+               f"spread; register interface reset: {axi_trials} commits, {axi_exposed} with an edge of each clock "
+               f"inside the spread")
+    failures = []
+    if wrong:
+        failures.append(f"{wrong} reads answered against the core reset rule")
+    if axi_wrong:
+        failures.append(f"{axi_wrong} commits repeated by a register interface reset")
     if exposed == 0:
-        print(f"FAIL {NAME}: no read was performed inside the reset's spread with an axi_clk edge after it "
-              f"({figures}), so the case was not reached", flush=True)
+        failures.append("no read was performed inside the core reset's spread with an axi_clk edge after it")
+    if axi_exposed == 0:
+        failures.append("no axi_clk edge fell inside the register interface reset's spread with a clk edge after it")
+    if failures or not passed:
+        print(f"FAIL {NAME}: {'; '.join(failures) or 'the bench did not pass'} ({figures}), see {log}", flush=True)
         return 1
-    print(f"PASS {NAME}: every read answered by the reset rule ({figures})", flush=True)
+    print(f"PASS {NAME}: every outcome by the reset rules ({figures})", flush=True)
     return 0
 
 

@@ -77,7 +77,8 @@ module reset_skew_tb;
   logic [31:0] axi_rdata;
   logic [1:0]  axi_rresp;
 
-  // Core side, held still
+  // Core side, held still but for one activation in the register interface reset trials
+  logic [3:0]   slot_activate = 4'b0000;
   logic [3:0]   slot_committed;
   logic [11:0]  committed_face;
   logic [11:0]  active_face;
@@ -107,7 +108,7 @@ module reset_skew_tb;
     .axi_rready        (axi_rready),
     .axi_rdata         (axi_rdata),
     .axi_rresp         (axi_rresp),
-    .slot_activate     (4'b0000),
+    .slot_activate     (slot_activate),
     .buffer_referenced (2'b00),
     .slot_committed    (slot_committed),
     .committed_face    (committed_face),
@@ -248,6 +249,13 @@ module reset_skew_tb;
       read_edge_ps = now_ps();
   end
 
+  int          axi_trials = 0;
+  int          axi_exposed_trials = 0;
+  int          axi_wrong = 0;
+  longint      axi_reset_ps = -1;
+  longint      axi_edge_ps = -1;
+  bit          axi_exposed = 1'b0;
+
   int trials = 0;
   int okay = 0;
   int errors = 0;
@@ -341,11 +349,116 @@ module reset_skew_tb;
 
     $display("RESET SKEW: %0d trials, %0d OKAY, %0d SLVERR, %0d exposed, %0d wrong", trials, okay, errors,
              exposed_trials, wrong);
-    if (wrong == 0 && exposed_trials > 0)
+
+    // Register interface reset trials
+    for (int phase_index = 0; phase_index < phases; phase_index++) begin
+      for (int offset_index = 0; offset_index < 4; offset_index++) begin
+        offset = 0.05 + 0.10 * offset_index;
+        axi_trials++;
+        phase = 1.0 + PHASE_STEP * phase_index;
+        realign = 1'b1;
+        wait (!realign);
+        commit_then_reset(offset);
+      end
+    end
+    $display("RESET SKEW AXI: %0d trials, %0d exposed, %0d wrong", axi_trials, axi_exposed_trials, axi_wrong);
+
+    if (wrong == 0 && exposed_trials > 0 && axi_wrong == 0 && axi_exposed_trials > 0)
       $display("RESET SKEW PASS");
     else
       $display("RESET SKEW FAIL");
     $finish;
   end
+
+  // A register interface reset that reaches the state register's upper bit first
+  // Slot 0 is committed, and the write response is held back with axi_bready low while the core activates the
+  // slot, which marks it no longer committed. The register interface reset then reaches bit 1 of the port's
+  // state register SPREAD ns before the rest of the port, offset ns before an edge of axi_clk. The interface
+  // specification's Reset rule: a register interface reset alone leaves the core's configuration intact, so
+  // SLOT_COMMIT must read 0 after it. A trial is exposed when an edge of axi_clk falls inside the spread with an
+  // edge of clk after it, also inside.
+
+  always @(posedge axi_clk)
+    if (axi_reset_ps >= 0 && now_ps() > axi_reset_ps && now_ps() < axi_reset_ps + longint'(SPREAD * 1000.0 + 0.5))
+      axi_edge_ps = now_ps();
+
+  always @(posedge clk)
+    if (axi_edge_ps >= 0 && now_ps() > axi_edge_ps && now_ps() < axi_reset_ps + longint'(SPREAD * 1000.0 + 0.5))
+      axi_exposed = 1'b1;
+
+  task automatic commit_then_reset(input realtime offset);
+    int attempts;
+
+    // Commit slot 0 and hold its response
+    @(posedge axi_clk);
+    #1.0;
+    axi_awvalid = 1'b1;
+    axi_awaddr = 8'h10;
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b0;
+    do @(posedge axi_clk); while (!(axi_awready && axi_wready));
+    #1.0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    while (!axi_bvalid) @(posedge axi_clk);
+    if (axi_bresp != OKAY) begin
+      $display("RESET SKEW FAIL: AXI trial %0d: the commit completed with %b", axi_trials, axi_bresp);
+      $finish;
+    end
+
+    // Activate the slot while the response waits, and let the handshake settle
+    @(posedge clk);
+    #0.5;
+    slot_activate = 4'b0001;
+    @(posedge clk);
+    #0.5;
+    slot_activate = 4'b0000;
+    repeat (8) @(posedge axi_clk);
+
+    // The reset reaches the state register's bit 1 first
+    axi_edge_ps = -1;
+    axi_exposed = 1'b0;
+    @(posedge axi_clk);
+    axi_reset_ps = now_ps() + longint'((AXI_PERIOD - offset) * 1000.0 + 0.5);
+    #(AXI_PERIOD - offset);
+    force dut.u_port.state[1] = 1'b0;
+    #(SPREAD);
+    axi_reset_n = 1'b0;
+    axi_bready = 1'b0;
+    #1.0;
+    release dut.u_port.state[1];
+    repeat (2) @(posedge axi_clk);
+    #1.0;
+    axi_reset_n = 1'b1;
+    axi_reset_ps = -1;
+    if (axi_exposed)
+      axi_exposed_trials++;
+
+    // Read SLOT_COMMIT after the restart
+    attempts = 0;
+    do begin
+      responded = 1'b0;
+      start_read(8'h10);
+      while (!responded) @(posedge axi_clk);
+      while (axi_rvalid) begin
+        @(posedge axi_clk);
+        #0.1;
+      end
+      #0.9;
+      axi_rready = 1'b0;
+      attempts++;
+      if (attempts > 50) begin
+        $display("RESET SKEW FAIL: AXI trial %0d: no read of SLOT_COMMIT completed with OKAY", axi_trials);
+        $finish;
+      end
+    end while (response != OKAY);
+    if (response_data[3:0] != 4'b0000) begin
+      axi_wrong++;
+      $display("RESET SKEW WRONG: AXI trial %0d (phase %.2f ns, reset %.2f ns before an axi_clk edge): SLOT_COMMIT reads 0x%h after a register interface reset, expected 0: a commit was repeated%s",
+               axi_trials, phase, offset, response_data[3:0], axi_exposed ? " (exposed)" : "");
+    end
+  endtask
 
 endmodule
