@@ -162,3 +162,12 @@ with the change that followed and the run that covers it. Bench runs are named b
        spread over its registers is timed against half a period on the routed block.
      - ``make reset-skew-check``, ``make crossing-check`` (``acknowledge_after_access``),
        ``make reset-spread`` on the routed block
+   * - 20
+     - A register interface reset that reached bit 1 of the port's state register before the rest
+       of the port could turn RESPOND into START for one edge and raise the request again after the
+       access had completed. The core then repeated the access, so a commit made after its slot's
+       activation marked the slot committed again. Found by reasoning while mending finding 19,
+       not by a review.
+     - medium
+     - The request rises only while a register ``starting``, cleared by the reset, marks START.
+     - ``make reset-skew-check``

@@ -177,7 +177,11 @@ inverse of ``served``). However the reset reaches these registers, the enable ca
 
 No register that tells the other domain to take data changes at the edge at which that data is
 loaded or read. The hold registers load at the edge at which the port leaves IDLE, and the request
-rises at the next edge at the earliest. The core loads ``read_data``, or reads the hold registers
+rises at the next edge at the earliest, from START only and only while a register ``starting``,
+cleared by the register interface reset and equal to ``state == START``, is set. A reset that
+reaches the state register's bit 1 before the rest of the port would otherwise turn RESPOND into
+START for an edge and raise the request again after the access had completed, and the core would
+repeat it. The core loads ``read_data``, or reads the hold registers
 for a write, at the access edge, and its acknowledge rises one edge later. A core reset that
 reaches the configuration registers just before the access edge can make ``read_data`` load a
 cleared or partly cleared word, but it then reaches ``served`` or the acknowledge before the next
@@ -964,17 +968,27 @@ clock gate or register enable has a path from a register that the reset clears w
 that raises the enable as that register takes its reset value.
 
 Two checks cover a reset that reaches its registers at different times. ``scripts/reset_skew.py``
-(``make reset-skew-check``) simulates the register file in Icarus Verilog with a core reset that
-reaches the configuration registers 0.40 ns before the rest of the register file. It forces those
-registers to their reset value first and lowers the register file's ``rst_n`` 0.40 ns later. It
-reads ``VOLUME_SIZE_XY`` 4,800 times, with the reset placed 0.05 to 0.35 ns before each of the
-first eight core edges after the address transfer and ``axi_clk`` (15.24 ns) moved in 0.05 ns steps
-against ``clk``. Each read is judged by the interface specification's Reset rule: OKAY only with
-the value from before the reset and at edge 3 or earlier, otherwise SLVERR. The check fails on a
-wrong response, and also when no read was performed inside the spread with an ``axi_clk`` edge
-after it. On the RTL of release 1.5 it fails with 12 reads answered OKAY with 0x00000000.
-``scripts/reset_spread.tcl`` (``make reset-spread``) is the timing side, described under Clocks and
-resets.
+(``make reset-skew-check``) simulates the register file in Icarus Verilog with a reset that
+reaches some registers 0.40 ns before the others, by forcing those registers to their reset value
+first and lowering the reset input 0.40 ns later. In the first part the core reset reaches the
+configuration registers first. The bench reads ``VOLUME_SIZE_XY`` 4,800 times, with the reset
+placed 0.05 to 0.35 ns before each of the first eight core edges after the address transfer and
+``axi_clk`` (15.24 ns) moved in 0.05 ns steps against ``clk``. Each read is judged by the interface
+specification's Reset rule: OKAY only with the value from before the reset and at edge 3 or
+earlier, otherwise SLVERR. In the second part the register interface reset reaches bit 1 of the
+port's state register first, 0.05 to 0.35 ns before an ``axi_clk`` edge, after a commit of slot 0
+whose response is held back while the core activates the slot; 600 trials at every phase. A
+register interface reset leaves the configuration intact, so ``SLOT_COMMIT`` must then read 0. The
+check fails on a wrong outcome, and also when neither part placed an edge of the other clock
+inside the spread. On release 1.5's register file it fails with 12 reads answered OKAY with
+0x00000000, and on release 1.5's port with 16 commits repeated. ``scripts/reset_spread.tcl``
+(``make reset-spread``) is the timing side, described under Clocks and resets.
+
+The core's ``ready`` can still rise for an edge when a second core reset reaches
+``request_sync`` before ``ready`` while the core is recovering from a first one with the port's
+low acknowledge seen and its request not yet seen low. The port then sees ready high for at most
+one edge while the core is in reset, so it can only raise a request that the core ignores or
+answer SLVERR, which the Reset rule allows. No test shows this case.
 
 The scripts simulate with the testbench's own models: the SRAM model
 (``tb/RM_IHPSG13_2P_256x16_c2_bm_bist.sv``, which the sign-off configuration also names) in the
@@ -1053,3 +1067,9 @@ Changes after the freeze:
        moment, and the port could answer OKAY with that word. ``make reset-skew-check`` fails on
        the earlier RTL with 12 such reads, and the assertion ``acknowledge_after_access`` fails
        in every bench run.
+   * - The register interface raises its request only while a register ``starting``, cleared by
+       its reset and equal to ``state == START``, is set.
+     - A register interface reset that reached the state register's bit 1 first could turn
+       RESPOND into START for an edge and raise the request again, and the core repeated the
+       completed access. ``make reset-skew-check`` fails on the earlier port with 16 repeated
+       commits.
