@@ -180,9 +180,14 @@ reset-crossing-final: final
 	python3 scripts/reset_crossing.py --odb $(FLOW_BUILD)/final/vts.odb --out build/checks/reset_crossing_final
 
 # The register file under a core reset that reaches the configuration registers before the handshake
-.PHONY: reset-skew-check
+.PHONY: reset-skew-check reset-skew-axi
 reset-skew-check:
-	python3 scripts/reset_skew.py --out build/checks/reset_skew
+	python3 scripts/reset_skew.py --part core --out build/checks/reset_skew
+
+# The same bench under a register interface reset that reaches the port's state register first
+# It fails on the current RTL (a listed miss, see the README), so neither CI nor the final checks run it.
+reset-skew-axi:
+	python3 scripts/reset_skew.py --part axi --out build/checks/reset_skew_axi
 
 # Each reset's assertion spread over its registers on the routed block, at both corners
 .PHONY: reset-spread

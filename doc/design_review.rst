@@ -169,5 +169,6 @@ with the change that followed and the run that covers it. Bench runs are named b
        activation marked the slot committed again. Found by reasoning while mending finding 19,
        not by a review.
      - medium
-     - The request rises only while a register ``starting``, cleared by the reset, marks START.
-     - ``make reset-skew-check``
+     - Open. Raising the request only while a register ``starting``, cleared by the reset, marks
+       START mends it (commit ab24482); its layout was not released.
+     - ``make reset-skew-axi`` (fails on the current RTL)

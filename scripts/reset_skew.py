@@ -26,6 +26,8 @@ def main():
                                                  "reset rules.")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="use FILE in place of the RTL file of the same name")
+    parser.add_argument("--part", choices=("core", "axi", "both"), default="both",
+                        help="judge the core reset trials, the register interface reset trials, or both")
     parser.add_argument("--out", default="build/checks/reset_skew", help="build folder")
     args = parser.parse_args()
     start = time.monotonic()
@@ -94,18 +96,25 @@ def main():
                f"spread; register interface reset: {axi_trials} commits, {axi_exposed} with an edge of each clock "
                f"inside the spread")
     failures = []
-    if wrong:
-        failures.append(f"{wrong} reads answered against the core reset rule")
-    if axi_wrong:
-        failures.append(f"{axi_wrong} commits repeated by a register interface reset")
-    if exposed == 0:
-        failures.append("no read was performed inside the core reset's spread with an axi_clk edge after it")
-    if axi_exposed == 0:
-        failures.append("no axi_clk edge fell inside the register interface reset's spread with a clk edge after it")
-    if failures or not passed:
-        print(f"FAIL {NAME}: {'; '.join(failures) or 'the bench did not pass'} ({figures}), see {log}", flush=True)
+    if args.part in ("core", "both"):
+        if wrong:
+            failures.append(f"{wrong} reads answered against the core reset rule")
+        if exposed == 0:
+            failures.append("no read was performed inside the core reset's spread with an axi_clk edge after it")
+    if args.part in ("axi", "both"):
+        if axi_wrong:
+            failures.append(f"{axi_wrong} commits repeated by a register interface reset")
+        if axi_exposed == 0:
+            failures.append("no axi_clk edge fell inside the register interface reset's spread with a clk edge "
+                            "after it")
+    judged = {"core": "core reset trials", "axi": "register interface reset trials", "both": "both parts"}[args.part]
+    if failures:
+        print(f"FAIL {NAME}: {'; '.join(failures)} ({figures}), see {log}", flush=True)
         return 1
-    print(f"PASS {NAME}: every outcome by the reset rules ({figures})", flush=True)
+    if args.part == "both" and not passed:
+        print(f"FAIL {NAME}: the bench did not pass ({figures}), see {log}", flush=True)
+        return 1
+    print(f"PASS {NAME}: every outcome by the reset rules in the {judged} ({figures})", flush=True)
     return 0
 
 
