@@ -18,6 +18,8 @@ and `make signoff` at eae4a8a kept them, since no stage's inputs differ between 
 is 5.68:1 against about 1.6:1 (see the plan, Floorplan). Main differs from commit eae4a8a in
 documents and run records.
 
+Main is ahead of release 1.5 and not signed off: its RTL raises the core's acknowledge one edge after the access (commit 3ef50e7), with `make reset-skew-check` and `make reset-spread` added. Run r18 built that RTL and met timing and limits in the flow; its `make signoff` had not finished when this was written, so no figure below is from it. `make reset-skew-axi` fails on main's RTL (a listed miss: a register interface reset reaching the state register's bit 1 first can repeat a completed access; the mend in ab24482 was taken back, runs/r19_start_flag.rst).
+
 Release 1.5 mends two faults at the register handshake. A reset's assertion could load registers
 that the other clock domain reads: the hold gate's enable decoded the register interface's state,
 and the core's read data gate's enable took the inverse of the acknowledge, so a reset reaching one
