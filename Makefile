@@ -185,7 +185,6 @@ reset-skew-check:
 	python3 scripts/reset_skew.py --part core --out build/checks/reset_skew
 
 # The same bench under a register interface reset that reaches the port's state register first
-# It fails on the current RTL (a listed miss, see the README), so neither CI nor the final checks run it.
 reset-skew-axi:
 	python3 scripts/reset_skew.py --part axi --out build/checks/reset_skew_axi
 
@@ -204,7 +203,7 @@ crossing-check:
 	python3 scripts/crossing_assertions.py --out build/checks/crossing --threads 3
 
 # Continuous integration
-ci: model-test function flow-ci gating-check reset-check reset-crossing-check reset-skew-check latency-check scan-check crossing-check
+ci: model-test function flow-ci gating-check reset-check reset-crossing-check reset-skew-check reset-skew-axi latency-check scan-check crossing-check
 
 # Checks on the routed block
 .PHONY: signoff final-checks scan-final latency-final power-final floorplan-final antenna-final
@@ -252,7 +251,7 @@ exception-check: final
 	  --out build/checks/exception_table/exception_table.rst --work build/checks/exception_table
 	diff -u doc/exception_table.rst build/checks/exception_table/exception_table.rst
 
-final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check reset-crossing-check reset-crossing-final reset-skew-check reset-spread views exception-check
+final-checks: scan-final latency-final power-final clock-power-final floorplan-final antenna-final clock-report test-control-window gating-check reset-check reset-crossing-check reset-crossing-final reset-skew-check reset-skew-axi reset-spread views exception-check
 
 # Sign-off
 # The block is rebuilt to GDS, then the sign-off command and the project's checks run on it side by side. The checks' log is printed when both have ended. Every check runs even when one fails, and the target fails if any did.

@@ -50,6 +50,7 @@ module axi_register_port (
   state_t     state;
   state_t     state_next;
   logic       idle;
+  logic       starting;
   logic       ready_sync;
   logic       acknowledge_sync;
   logic       write_waiting;
@@ -91,6 +92,9 @@ module axi_register_port (
   assign response_taken = (axi_bvalid & axi_bready) | (axi_rvalid & axi_rready);
 
   // Sequence the access
+  // The request rises only from START and only while the register starting, cleared by the reset, marks that
+  // state. A reset that reaches the state register before the others could otherwise turn RESPOND into START
+  // for an edge and raise the request again, and the core would repeat the access that had just completed.
   always_comb begin
     state_next = state;
     request_next = request;
@@ -107,7 +111,7 @@ module axi_register_port (
           respond = 1'b1;
           respond_error = 1'b1;
         end else if (!acknowledge_sync) begin
-          request_next = 1'b1;
+          request_next = starting;
           state_next = BUSY;
         end
       end
@@ -139,6 +143,7 @@ module axi_register_port (
     if (!axi_reset_n) begin
       state <= IDLE;
       idle <= 1'b0;
+      starting <= 1'b0;
       request <= 1'b0;
       low_acknowledge <= 1'b0;
       axi_awready <= 1'b0;
@@ -151,6 +156,7 @@ module axi_register_port (
     end else begin
       state <= state_next;
       idle <= state_next == IDLE;
+      starting <= state_next == START;
       request <= request_next;
       low_acknowledge <= ~ready_sync & ~request_next;
       axi_awready <= accept & write_waiting;
