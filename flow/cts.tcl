@@ -683,6 +683,146 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -clock {clk axi_clk}
 
+# Rebuild the scan enable distribution
+# Placement repair leaves scan_en a deep tree of sg13g2_buf_2, and the gate copies above join it wherever their original hung, which in run r19 put 6.29 ns between the pin and a gate's test enable. The tree is rebuilt from the loads' final places in the clock tree's shape: a trunk to the centre, three binary levels to one tap a region, and below each tap a cluster tree of the same depth in every region, so every load sees about the same delay.
+proc scan_enable_groups {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -real -index $axis $items]
+  set groups [expr {int(ceil([llength $items] / 8.0))}]
+  set split [expr {int(ceil($groups / 2.0)) * 8}]
+  return [concat [scan_enable_groups [lrange $items 0 [expr {$split - 1}]]] \
+    [scan_enable_groups [lrange $items $split end]]]
+}
+proc add_scan_buffer {net master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  if {$net ne ""} {
+    [$inst findITerm A] connect $net
+  }
+  [$inst findITerm X] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+proc add_scan_wire {net name x0 y0 x1 y1} {
+  global repeater_distance
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $repeater_distance)))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
+    set net [add_scan_buffer $net sg13g2_buf_16 ${name}_$i $x $y]
+  }
+  return $net
+}
+
+# Collect the old tree
+set scan_root_net [[$block findBTerm scan_en] getNet]
+set scan_loads {}
+set scan_old_buffers {}
+set pending [list $scan_root_net]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend scan_old_buffers $inst
+      lappend pending [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      error "scan enable tree holds inverter [$inst getName]"
+    } else {
+      lappend scan_loads $iterm
+    }
+  }
+}
+set scan_load_count [llength $scan_loads]
+# Remove the old buffers with the resizer, which keeps the timer in step. Destroyed in the database, they made the next repair_design stop with ORD-2018.
+remove_buffers {*}[lmap inst $scan_old_buffers {$inst getName}]
+set scan_loads {}
+foreach iterm [$scan_root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend scan_loads $iterm
+  }
+}
+if {[llength $scan_loads] != $scan_load_count} {
+  error "scan_en has [llength $scan_loads] loads once its buffers are removed, expected $scan_load_count"
+}
+foreach iterm $scan_loads {
+  $iterm disconnect
+}
+
+# Build the trunk and the taps
+set scan_pin_box [[$block findBTerm scan_en] getBBox]
+set scan_pin_x [ord::dbu_to_microns [$scan_pin_box xMax]]
+set scan_pin_y [ord::dbu_to_microns [expr {([$scan_pin_box yMin] + [$scan_pin_box yMax]) / 2}]]
+set nodes [list [list [add_scan_wire $scan_root_net scan_enable_trunk $scan_pin_x $scan_pin_y $root_x $root_y] $root_x]]
+for {set level 1} {$level <= $tree_levels} {incr level} {
+  set half [expr {($core_right - $core_left) / (2 << $level)}]
+  set children {}
+  foreach node $nodes {
+    lassign $node net x
+    foreach child_x [list [expr {$x - $half}] [expr {$x + $half}]] {
+      lappend children [list [add_scan_wire $net scan_enable_branch_${level}_[llength $children] $x $root_y $child_x $root_y] $child_x]
+    }
+  }
+  set nodes $children
+}
+set scan_taps [lmap node $nodes {lindex $node 0}]
+
+# Build the cluster trees
+set region_items [dict create]
+foreach iterm $scan_loads {
+  lassign [pin_location $iterm] x y
+  dict lappend region_items [region_of $x] [list $x $y $iterm]
+}
+set scan_levels 1
+dict for {region items} $region_items {
+  set count [llength $items]
+  set levels 1
+  while {$count > 8 ** ($levels + 1)} {
+    incr levels
+  }
+  set scan_levels [expr {max($scan_levels, $levels)}]
+}
+set scan_buffers 0
+dict for {region items} $region_items {
+  for {set level 1} {$level <= $scan_levels} {incr level} {
+    set master [expr {$level == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    set next {}
+    foreach group [scan_enable_groups $items] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set name scan_enable_${level}_$scan_buffers
+      set net [add_scan_buffer "" $master $name $x $y]
+      foreach item $group {
+        [lindex $item 2] connect $net
+      }
+      lappend next [list $x $y [[$block findInst $name] findITerm A]]
+      incr scan_buffers
+    }
+    set items $next
+  }
+  foreach item $items {
+    [lindex $item 2] connect [lindex $scan_taps $region]
+  }
+}
+puts [format "Scan enable: %d loads, %d buffers removed, %d taps, %d cluster levels of %d buffers added" \
+  [llength $scan_loads] [llength $scan_old_buffers] [llength $scan_taps] $scan_levels $scan_buffers]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -from [get_ports scan_en] -format full -digits 3
+
 # Repair setup
 # The margin covers what routing loses against placement estimates, as at placement.
 set_dont_use sg13g2_buf_1
