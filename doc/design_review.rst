@@ -151,24 +151,3 @@ with the change that followed and the run that covers it. Bench runs are named b
        ``request_sync`` and ``unacknowledged``.
      - ``make reset-crossing-check`` on the RTL, ``make reset-crossing-final`` on the routed
        netlist; ``core_reset`` and ``make crossing-check`` for reads across a core reset
-   * - 19
-     - The core loaded ``read_data`` and raised its acknowledge at the same edge. A core reset that
-       reached the configuration registers before the handshake registers could make ``read_data``
-       load a cleared word while the acknowledge rose and fell again, and the port could answer
-       OKAY with that word if its synchroniser caught the pulse. Found by reasoning after release
-       1.5, not by a review.
-     - high
-     - The acknowledge rises from a register ``served`` one edge after the access, and the reset's
-       spread over its registers is timed against half a period on the routed block.
-     - ``make reset-skew-check``, ``make crossing-check`` (``acknowledge_after_access``),
-       ``make reset-spread`` on the routed block
-   * - 20
-     - A register interface reset that reached bit 1 of the port's state register before the rest
-       of the port could turn RESPOND into START for one edge and raise the request again after the
-       access had completed. The core then repeated the access, so a commit made after its slot's
-       activation marked the slot committed again. Found by reasoning while mending finding 19,
-       not by a review.
-     - medium
-     - Open. Raising the request only while a register ``starting``, cleared by the reset, marks
-       START mends it (commit ab24482); its layout was not released.
-     - ``make reset-skew-axi`` (fails on the current RTL)

@@ -251,7 +251,7 @@ Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode and does not 
 changes. ``make test-control-window`` times them as inputs that change at a rising clock edge at
 the block's pin, at the functional periods, with the flow's parasitics and with copies in which
 every resistance and capacitance is scaled by 0.88 and by 1.12, which covers sign-off's own
-extraction at each corner. In run r17 the change window, where all three allow a change, was:
+extraction at each corner. In run r20 the change window, where all three allow a change, was:
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +260,14 @@ extraction at each corner. In run r17 the change window, where all three allow a
      - Slow corner (ns after the edge)
      - Fast corner (ns after the edge)
    * - ``clk``
-     - 2.043 to 6.188
-     - 0.964 to 6.832
+     - 1.977 to 6.619
+     - 0.984 to 7.101
    * - ``axi_clk``
-     - 0.221 to 12.849
-     - 0.138 to 13.902
+     - 0.106 to 12.846
+     - 0.093 to 13.755
 
-Change both ports between 2.2 ns and 5.1 ns after a rising edge of ``clk`` at the block's pin,
-and between 0.3 ns and 12.4 ns after a rising edge of ``axi_clk``. A sooner change reaches scan
+Change both ports between 2.0 ns and 6.6 ns after a rising edge of ``clk`` at the block's pin,
+and between 0.2 ns and 12.8 ns after a rising edge of ``axi_clk``. A sooner change reaches scan
 enable and reset pins before the clock tree has delivered that edge, and a later one misses the
 next edge's setup. ``make test-control-window`` fails unless these limits lie inside the window at
 both corners with each of the three sets of parasitics.

@@ -177,14 +177,12 @@ inverse of ``served``). However the reset reaches these registers, the enable ca
 
 No register that tells the other domain to take data changes at the edge at which that data is
 loaded or read. The hold registers load at the edge at which the port leaves IDLE, and the request
-rises at the next edge at the earliest. One case of a reset reaching the registers at different
-times is open: a register interface reset that reaches the state register's bit 1 before the rest
-of the port turns RESPOND into START for an edge and, with the acknowledge synchroniser not yet
-set, raises the request again after the access has completed, so the core can repeat it. A commit
-repeated after its slot's activation marks the slot committed again. Raising the request only
-while a register ``starting``, cleared by that reset and equal to ``state == START``, is set
-mends it (commit ab24482), but its layout (run r19) missed the flow's timing of ``scan_en`` and
-was not released. The core loads ``read_data``, or reads the hold registers
+rises at the next edge at the earliest, and only while a register ``starting``, cleared by the
+register interface reset and set for exactly the edges spent in START, marks that state. A reset
+that reaches bit 1 of the state register (START is 2'b01, RESPOND 2'b11) before the rest of the
+port can turn RESPOND into START for an edge, but ``starting`` is already clear there, so the
+request stays low and the core can't repeat an access that has completed. The core loads
+``read_data``, or reads the hold registers
 for a write, at the access edge, and its acknowledge rises one edge later. A core reset that
 reaches the configuration registers just before the access edge can make ``read_data`` load a
 cleared or partly cleared word, but it then reaches ``served`` or the acknowledge before the next
@@ -811,6 +809,10 @@ Why each group is safe
      - ``interface.sdc`` 60, 62
      - These are the ``test_mode`` bypass gates of the synchronisers, where ``test_mode = 0``
        stops the path. They hold no state.
+   * - ``sg13g2_antennanp`` (``shift`` and the flow)
+     - ``interface.sdc`` 60, 62
+     - Antenna diodes that routing placed on the bypassed reset nets. They hold no state, and the
+       bound only reaches the wire to them.
    * - Every other reset pin (``shift`` and the flow)
      - ``interface.sdc`` 60, 62
      - In shift mode ``test_mode`` bypasses the synchronisers, and the tester holds both resets
@@ -983,11 +985,10 @@ port's state register first, 0.05 to 0.35 ns before an ``axi_clk`` edge, after a
 whose response is held back while the core activates the slot; 600 trials at every phase. A
 register interface reset leaves the configuration intact, so ``SLOT_COMMIT`` must then read 0. The
 check fails on a wrong outcome, and also when neither part placed an edge of the other clock
-inside the spread. On release 1.5's register file the first part fails with 12 reads answered
-OKAY with 0x00000000. The second part fails on the current port with 16 commits repeated and
-passes on the port of commit ab24482; it runs as ``make reset-skew-axi``, outside ``make ci`` and
-the final checks, as a listed miss (README, Open), and ``make reset-skew-check`` judges the first
-part. ``scripts/reset_spread.tcl`` (``make reset-spread``) is the timing side, described under
+inside the spread. ``make reset-skew-check`` judges the first part and ``make reset-skew-axi``
+the second. On release 1.5's register file the first part fails with 12 reads answered OKAY with
+0x00000000, and on a port without ``starting`` the second fails with 16 commits repeated.
+``scripts/reset_spread.tcl`` (``make reset-spread``) is the timing side, described under
 Clocks and resets.
 
 The core's ``ready`` can still rise for an edge when a second core reset reaches
@@ -1073,3 +1074,9 @@ Changes after the freeze:
        moment, and the port could answer OKAY with that word. ``make reset-skew-check`` fails on
        the earlier RTL with 12 such reads, and the assertion ``acknowledge_after_access`` fails
        in every bench run.
+   * - The register interface raises its request only while a register ``starting``, cleared by
+       its reset, marks START.
+     - A register interface reset that reached bit 1 of the state register before the rest of the
+       port could turn RESPOND into START for an edge and raise the request again after the access
+       had completed, so the core repeated it. ``make reset-skew-axi`` fails on the earlier RTL
+       with 16 of 600 commits repeated.
