@@ -43,9 +43,10 @@ Each signal pin of the abstract carries the antenna values of what it reaches in
 the gate area of the cell inputs on its net (``ANTENNAGATEAREA``), the diffusion area of its
 driver and diodes (``ANTENNADIFFAREA``) and the routed metal area on each layer
 (``ANTENNAPARTIALMETALAREA``). A chip-level antenna check needs them to see the block's gates
-behind a pin. In run r17 each connected input drives a hold delay cell (312 inputs), a buffer
-(29), or the first buffer of its clock tree (``clk`` and ``axi_clk``). The gate area is at most
-1.45 um2 (``clk`` and ``scan_in[7]``), and the 12 unread inputs reach none.
+behind a pin. In run r20 each connected input drives a hold delay cell (297 inputs), a buffer
+(44, the first buffer of the ``scan_en`` trunk among them), or the first buffer of its clock tree
+(``clk`` and ``axi_clk``). The gate area is at most 1.45 um2 (``clk``, ``scan_en``,
+``scan_in[7]`` and ``sample_ready``), and the 12 unread inputs reach none.
 
 .. include:: pin_table.rst
    :start-after: .. begin signal pins
@@ -77,8 +78,8 @@ itself to the ``axi_clk`` pin and time the AXI4-Lite signals against that pin's 
 low while no register access is in flight, and ``clk`` only while no descriptor, fill beat or
 sample is in the block.
 
-Each clock has its own tree inside the block. In run r17 the ``clk`` tree had a mean insertion
-delay at the registers of 2.91 ns at the slow corner and 1.32 ns at the fast corner. The Liberty views carry these
+Each clock has its own tree inside the block. In run r20 the ``clk`` tree had a mean insertion
+delay at the registers of 2.93 ns at the slow corner and 1.32 ns at the fast corner. The Liberty views carry these
 delays in their port arcs. The port budgets below count from the mean clock arrival at the
 block's registers, so a chip register that talks to a port gains or loses the difference between
 its own clock arrival and that mean.
@@ -87,7 +88,7 @@ Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every crossing is inside the block, where sign-off's crossing check covers it (passed in run
-r17). None of them needs a constraint at chip level beyond the asynchronous clock groups.
+r20). None of them needs a constraint at chip level beyond the asynchronous clock groups.
 
 .. list-table::
    :header-rows: 1
@@ -221,14 +222,14 @@ straps in via stacks under them. Over the SRAM row, Metal5 straps (2 um wide at 
 join the macros' Metal4 supply pins to TopMetal1.
 
 The static drop inside the block must stay within 3% of the supply on each rail, at sign-off's
-workload power, fed at the TopMetal1 pins. In run r17 sign-off measured 0.126% on VDD and
-0.140% on VSS (1.51 mV and 1.68 mV). The chip's grid drop up to the straps adds to the block's
-own, so the chip may use up to 2.85% of the supply for its own grid ahead of the block's
+workload power, fed at the TopMetal1 pins. In run r20 sign-off measured 0.131% on VDD and
+0.133% on VSS (1.57 mV and 1.59 mV). The chip's grid drop up to the straps adds to the block's
+own, so the chip may use up to 2.86% of the supply for its own grid ahead of the block's
 TopMetal1 pins before the 3% budget is spent.
 
 The plan gives the block's power at the typical corner (Implementation plan, Power). For the
 chip's supply budget, use sign-off's figure, which adds the SRAM macros to the standard cells and
-averages over the whole full-load testbench run: 64.13 mW in run r17.
+averages over the whole full-load testbench run: 64.35 mW in run r20.
 
 Scan test
 ---------
@@ -324,7 +325,7 @@ A model holds its mode's case analysis. Use the ``func`` models for functional t
 ``scan_en`` and ``test_mode`` low. Use the ``shift`` models to close scan shift at chip level, with
 both clocks at 20 ns and ``scan_en`` and ``test_mode`` high. In neither model do ``scan_en`` and
 ``test_mode`` have a timing arc, so their changes are timed as described under Scan test. The
-longest clock-to-output delay of each model, read back in OpenSTA, was (run r17):
+longest clock-to-output delay of each model, read back in OpenSTA, was (run r20):
 
 .. list-table::
    :header-rows: 1
@@ -333,16 +334,16 @@ longest clock-to-output delay of each model, read back in OpenSTA, was (run r17)
      - Slow corner
      - Fast corner
    * - ``func``
-     - 4.239 ns at ``scan_out[1]``
-     - 1.876 ns at ``scan_out[7]``
+     - 4.621 ns at ``sample_valid``
+     - 1.829 ns at ``sample_valid``
    * - ``shift``
-     - 4.239 ns at ``scan_out[1]``
-     - 1.876 ns at ``scan_out[7]``
+     - 4.621 ns at ``sample_valid``
+     - 1.829 ns at ``sample_valid``
 
 Every output comes from a register through a buffer, on the same clock tree in both modes, so
 the two modes' models give the same clock-to-output within 1 ps. They differ only in the setup
 of the resets, which ``test_mode`` takes past the synchronisers: at the slow corner the ``shift``
-model asks 3.07 ns more for ``rst_n`` to ``clk`` and 1.23 ns more for ``axi_rst_n`` to
+model asks 2.87 ns more for ``rst_n`` to ``clk`` and 1.08 ns more for ``axi_rst_n`` to
 ``axi_clk``. Every other arc agrees within 1 ps. ``rst_n`` has no arc to ``axi_clk``.
 
 Layout check
@@ -352,7 +353,7 @@ Layout check
 sign-off configuration's ``[files]`` table. ``make views`` fails unless the copy has the same
 SHA-256 checksum as that file and, read with KLayout, the same top cell, cell count, layers and
 bounding box, and unless the bounding box equals the database's die. ``readback.txt`` gives the
-checksum. In run r17 the layout had the top cell ``vts``, 236 cells and 34 layers, within
+checksum. In run r20 the layout had the top cell ``vts``, 238 cells and 34 layers, within
 3519.84 x 638.82 um.
 
 Read-back
@@ -374,9 +375,9 @@ mode then missed the report by that much. Use each corner's SDC with its own mod
 Endpoint counts
 ~~~~~~~~~~~~~~~
 
-The views' timing reports and sign-off count endpoints over different extents. In run r17
-sign-off timed 29,429 endpoints over both modes, and each timing report of the views gives 15,189.
-The two were traced pin for pin on run r16, as described below, and not again on run r17. In run
+The views' timing reports and sign-off count endpoints over different extents. In run r20
+sign-off timed 29,439 endpoints over both modes, and each timing report of the views gives 15,190.
+The two were traced pin for pin on run r16, as described below, and not again since. In run
 r16, sign-off's figure of 29,396 timed endpoints is the sum over both
 modes, at the slow corner, where it checks the constraints: 14,699 in ``func`` and 14,697 in
 ``shift``. It counts every pin or port at which a timed check ends once, whether that is a setup
@@ -396,7 +397,7 @@ reset inputs of the bypass gates, which ``test_mode`` deselects.
 Not signed off
 --------------
 
-In run r17, ``make signoff`` on commit eae4a8a (release 1.5), every sign-off check passed. One
+In run r20, ``make signoff`` on commit 8ac9938 (release 1.6), every sign-off check passed. One
 item stays open against the specification:
 
 .. list-table::
@@ -404,7 +405,7 @@ item stays open against the specification:
 
    * - Item
      - Specification
-     - Run r17
+     - Run r20
    * - Outline aspect ratio
      - about 1.6:1
      - 5.68:1, one row of eight banks at 52% (Implementation plan, Floorplan)

@@ -252,6 +252,20 @@ setup test finished in two minutes but put 2.5 ns of setup miss on the scan enab
 clock gates, so the undone buffers were most likely those on the scan enable tree. Setup from both
 ports stays timed.
 
+The scan enable tree is built again once the clock tree stands. Placement repair gives
+``scan_en``'s 6,841 loads (flop scan enables and the clock gates' test inputs) a tree of about
+1,200 ``sg13g2_buf_2`` that follows no plan, and the gate copies made at the tree stage join it
+wherever their original gate hung. In run r19 that put a gate's test enable 16 buffers and 6.29 ns
+behind the pin. The tree stage removes those buffers and builds the distribution in the clock
+tree's shape: a trunk of ``sg13g2_buf_16`` from the west pin to the centre of the logic area,
+three binary levels to a tap in each of the eight regions, and under each tap a cluster tree of
+``sg13g2_buf_8`` and ``sg13g2_buf_4`` (at most eight loads a buffer) with three levels in every
+region. Every load then sees about the same delay. The test control window (integration notes,
+Scan test) starts later the faster the quickest branch is and ends earlier the slower the slowest
+branch is, so its width falls with the spread between branches. In run r20 the window for
+``clk`` is 1.977 to 6.619 ns after the edge at the narrowest, against 2.156 to 5.129 ns with
+placement repair's tree in run r18.
+
 In run r07 the tree had 235 gates after copying and 2,197 buffers. On the final parasitics the
 ``clk`` sinks arrive between 2.325 and 2.984 ns at the slow corner (0.659 ns of skew, mean
 2.566 ns), 1.522 to 1.952 ns at typical and 1.071 to 1.357 ns at fast. The earliest sinks are the

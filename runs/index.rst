@@ -199,3 +199,33 @@ first column.
      - 0
      - 1,226,603
      - 42,480
+   * - `r18 <r18_delayed_acknowledge.rst>`_
+     - ea3337b (RTL and flow of 3ef50e7)
+     - GDS, make signoff, release run
+     - +0.322
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 1,228,022
+     - 42,477
+   * - `r19 <r19_start_flag.rst>`_
+     - ab24482
+     - GDS, ECO missed the flow's timing
+     - -0.564 (flow's constraints)
+     - -3.08
+     - 0.000
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - `r20 <r20_release_1_6.rst>`_
+     - 8ac9938 (flow of 7c0aa18 and 742ae8c)
+     - GDS, make signoff, views, release run
+     - +0.340
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,235,176
+     - 42,398

@@ -21,7 +21,7 @@ the read data failed on correct behaviour at the core reset boundary.
 The layout is new, built by the flow from the changed RTL. No ECO script or metal-change patch
 existed for run r16's layout, so none stays behind.
 
-.. image:: routed.png
+.. image:: routed_r17.png
 
 How it was run
 --------------

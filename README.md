@@ -3,61 +3,60 @@
 Channelbill-VTS (`vts`) is the quadrilinear volume texture sampler of a portable 3D-ultrasound
 rendering processor. It steps ray segments through a fine and a coarse brick held in eight
 parity-interleaved SRAM banks, and returns one filtered sample with its gradient every two cycles:
-66.5 million samples per second at 133 MHz. It is one flat block of about 42,500 placed cells and
+66.5 million samples per second at 133 MHz. It is one flat block of about 42,400 placed cells and
 eight `RM_IHPSG13_2P_256x16_c2_bm_bist` two-port SRAMs on IHP SG13G2.
 
-![Routed block (run r17)](runs/routed.png)
+![Routed block (run r20)](runs/routed.png)
 
-Release 1.5 is signed off: `make signoff` (run r17, on commit eae4a8a) gave `SIGNOFF PASS`, with
+Release 1.6 is signed off: `make signoff` (run r20, on commit 8ac9938) gave `SIGNOFF PASS`, with
 setup, hold, clock slew, electrical limits, IR drop, DRC and LVS met at every corner in both modes,
 and the project's own checks passed on the routed block. The release run (`signoff run
 signoff/vts.toml --release`) on its build also gave `SIGNOFF PASS`. The figures below are that
-run's. Its flow stages were built from an empty build folder in a fresh clone at commit 8bfe9c5,
-and `make signoff` at eae4a8a kept them, since no stage's inputs differ between the two commits
-(runs/r17_release_1_5.rst). One requirement is not met, and sign-off does not judge it: the outline
-is 5.68:1 against about 1.6:1 (see the plan, Floorplan). Main differs from commit eae4a8a in
-documents and run records.
+run's. Its flow stages were built from an empty build folder in a fresh clone holding the RTL and
+flow of commits 7c0aa18 and 742ae8c, and `make signoff` at 8ac9938 kept them, since no stage's
+inputs differ (runs/r20_release_1_6.rst). One requirement is not met, and sign-off does not judge
+it: the outline is 5.68:1 against about 1.6:1 (see the plan, Floorplan). Main differs from commit
+8ac9938 in documents and run records.
 
-Main is ahead of release 1.5 and not signed off: its RTL raises the core's acknowledge one edge after the access (commit 3ef50e7), with `make reset-skew-check` and `make reset-spread` added. Run r18 built that RTL and met timing and limits in the flow; its `make signoff` had not finished when this was written, so no figure below is from it. `make reset-skew-axi` fails on main's RTL (a listed miss: a register interface reset reaching the state register's bit 1 first can repeat a completed access; the mend in ab24482 was taken back, runs/r19_start_flag.rst).
-
-Release 1.5 mends two faults at the register handshake. A reset's assertion could load registers
-that the other clock domain reads: the hold gate's enable decoded the register interface's state,
-and the core's read data gate's enable took the inverse of the acknowledge, so a reset reaching one
-of their registers before another raised the enable for a moment. Each enable is now an AND of
-registers that the reset takes towards 0 (plan, Clocks and resets), and `make
-reset-crossing-check` and `make reset-crossing-final` fail on an enable that a reset can raise, on
-the RTL and on the routed netlist. And the crossing assertion on the read data failed on correct
-behaviour at the core reset boundary; it now requires the read data unchanged since the
-acknowledge rose, and the bench sweeps a core reset across register reads and writes. The layout
-is new: full-load power is 48.98 mW against release 1.4's 48.57 mW, and the setup margin is
-0.069 ns against 0.293 ns.
+Release 1.6 mends two faults of one kind at the register handshake, where a reset's assertion
+reaches the registers at different times. The core raised its acknowledge at the edge at which it
+loaded the read data, so a core reset that reached the configuration registers first could have a
+cleared word answered with OKAY. It now sets a register `served` at the access edge and raises the
+acknowledge one edge later. And a register interface reset that reached bit 1 of the port's state
+register first could turn RESPOND into START and repeat a completed access. The port now raises
+its request only while a register `starting`, cleared by that reset, marks START. `make
+reset-skew-check` and `make reset-skew-axi` simulate each case with the reset skewed by 0.40 ns
+and fail on the earlier RTL, and `make reset-spread` times each reset's spread on the routed block.
+The flow also rebuilds the scan enable tree after the clock tree, in the clock tree's shape, which
+widens the test control window for `clk` from 2.1 to 6.1 ns to 2.0 to 6.6 ns after the edge.
 
 The RTL was frozen at commit dd7cd69 with the outline: core 3499.68 x 616.14 um, die
-3519.84 x 638.82 um, aspect ratio 5.68:1. Four changes followed (see the plan, RTL freeze): the
+3519.84 x 638.82 um, aspect ratio 5.68:1. Six changes followed (see the plan, RTL freeze): the
 stepped position of the ray contexts, for a setup miss in run r06, one weight register in each
 lerp unit, for the worst path of run r07, the register interface's ready synchroniser, for a core
-reset that could hang the interface, and the clock gate enables of the hold and read data
-registers, for the reset fault above. Releases are named by commit in the table under Releases.
+reset that could hang the interface, the clock gate enables of the hold and read data registers,
+the core's delayed acknowledge and the register interface's start flag, each for a reset fault at
+the handshake. Releases are named by commit in the table under Releases.
 
 ## Targets and results
 
-Every figure comes from run r17 (`make signoff` on commit eae4a8a, with the project's checks and
+Every figure comes from run r20 (`make signoff` on commit 8ac9938, with the project's checks and
 `make views` that it runs beside sign-off) unless the row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 7.52 ns, setup met | met, worst +0.069 ns (fill path write valid to bank 7's write register gate) | sign-off |
-| Shift mode | setup met | met, worst +0.825 ns at slow | sign-off and the views' timing reports |
-| Hold, slow and fast corners | met | met in both modes at every corner, worst +0.055 ns at fast | sign-off |
+| Core clock, slow corner, 5% OCV | 7.52 ns, setup met | met, worst +0.340 ns (x lerp unit 1, `difference_q[6]` to `result[13]`) | sign-off |
+| Shift mode | setup met | met, worst +1.150 ns at slow | sign-off and the views' timing reports |
+| Hold, slow and fast corners | met | met in both modes at every corner, worst +0.051 ns at fast | sign-off |
 | Register clock | 15.04 ns, asynchronous | met, crossings pass | sign-off |
-| Clock slew | 150 ps at typical | 95.1 ps at the registers (sign-off), 119 ps at most over every clock pin with the SRAMs' (clock report) | sign-off and `make clock-report` |
-| Clock tree | planned structure | registers: insertion 2.905 ns mean at slow, 2.647 to 3.391 ns (skew 0.744 ns), 0.483 ns skew at typical, 0.338 ns at fast; port registers within 0.243 ns of their mean; SRAM clocks 0.44 to 0.85 ns ahead of the registers they meet, by design | `make clock-report` |
+| Clock slew | 150 ps at typical | 92.9 ps at the registers (sign-off), 93 ps at most over every clock pin with the SRAMs' (clock report) | sign-off and `make clock-report` |
+| Clock tree | planned structure | registers: insertion 2.925 ns mean at slow, 2.600 to 3.267 ns (skew 0.666 ns), 0.415 ns skew at typical, 0.274 ns at fast; port registers within 0.289 ns of their mean; SRAM clocks 0.46 to 0.92 ns ahead of the registers they meet, by design | `make clock-report` |
 | Sample rate | 66.5 M/s, one sample per two cycles | 500 samples per 1000 cycles | bench `workload` in sign-off |
 | Latency, coarse issue to port | at most 15 cycles | 13 cycles on the final netlist | `scripts/latency.py` |
-| Clock gating | at least 92% of flops | 97.8% (6,460 of 6,608 behind 136 gates) | `scripts/clock_gating_share.py` |
-| Power, typical corner | idle at most 15%, partial at most 40% of full | full 48.98 mW, partial 11.97 mW (24.4%), idle 4.08 mW (8.3%) | `scripts/power.py` on the final database and parasitics |
-| Static IR drop | at most 3% per rail | 0.126% on VDD, 0.140% on VSS | sign-off |
-| DRC, LVS | clean, no waiver | DRC clean (the kit's decks with their extra rules, 25 minutes), LVS clean | sign-off |
+| Clock gating | at least 92% of flops | 97.7% (6,460 of 6,610 behind 136 gates) | `scripts/clock_gating_share.py` |
+| Power, typical corner | idle at most 15%, partial at most 40% of full | full 49.22 mW, partial 11.96 mW (24.3%), idle 4.03 mW (8.2%) | `scripts/power.py` on the final database and parasitics |
+| Static IR drop | at most 3% per rail | 0.131% on VDD, 0.133% on VSS | sign-off |
+| DRC, LVS | clean, no waiver | DRC clean (the kit's decks with their extra rules, 30 minutes), LVS clean | sign-off |
 | Antennas | the kit's rules | pass; also with a junction counted only where it joins the net | sign-off, `make antenna-final` |
 | Starting utilization | 52% | 52.1% | floorplan |
 | Outline | about 1.6:1, long side south | 5.68:1 (core 3499.68 x 616.14 um), open item | floorplan |
@@ -66,35 +65,40 @@ Every figure comes from run r17 (`make signoff` on commit eae4a8a, with the proj
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as specified, no routing violation | sign-off |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off |
 | Mutants | sign-off's bars | 30 of 30 caught, 20 of 20 in control logic (two equivalent mutants replaced by proof) | sign-off |
-| Cells | about 31,000 | 29,151 at synthesis (sign-off's count), 42,480 routed (766,439 um2) | sign-off and final report |
+| Cells | about 31,000 | 29,085 at synthesis (sign-off's count), 42,398 routed (775,012 um2) | sign-off and final report |
 
-### Release 1.5 against release 1.4
+### Release 1.6 against release 1.5
 
 The power figures are `scripts/power.py` and `scripts/clock_power.py` on each run's final
-database; the others are sign-off's and the clock report's.
+database; the others are sign-off's, the clock report's and the project's checks'.
 
-| Figure | Release 1.4 (run r16) | Release 1.5 (run r17) |
+| Figure | Release 1.5 (run r17) | Release 1.6 (run r20) |
 |---|---|---|
-| Full load, typical corner | 48.57 mW | 48.98 mW (+0.8%) |
-| Partial | 11.79 mW (24.3%) | 11.97 mW (24.4%) |
-| Idle | 3.97 mW (8.2%) | 4.08 mW (8.3%) |
-| Clock network at full load | 20.43 mW | 20.60 mW |
-| Sign-off `power_mw` (cells and SRAM, whole `workload` run) | 63.748 mW | 64.135 mW |
-| `clk` insertion at the registers at slow, mean | 2.874 ns | 2.905 ns |
-| `clk` register skew at slow, typical, fast | 0.988, 0.642, 0.438 ns | 0.744, 0.483, 0.338 ns |
-| Port register skew at slow (sign-off) | 0.219 ns | 0.314 ns |
-| Setup slack, slow corner | +0.293 ns | +0.069 ns |
-| Hold slack, fast corner | +0.027 ns | +0.055 ns |
-| Clock pin slew at the registers, typical corner (sign-off) | 128.4 ps | 95.1 ps |
-| Static IR drop, VDD and VSS | 0.136%, 0.150% | 0.126%, 0.140% |
-| Cells at synthesis, routed | 29,055, 42,213 | 29,151, 42,480 |
-| Test control window, `clk`, published | 2.3 to 6.3 ns | 2.1 to 6.1 ns |
-| Test control window, `axi_clk`, published | 0.3 to 12.9 ns | 0.3 to 12.8 ns |
+| Full load, typical corner | 48.98 mW | 49.22 mW (+0.5%) |
+| Partial | 11.97 mW (24.4%) | 11.96 mW (24.3%) |
+| Idle | 4.08 mW (8.3%) | 4.03 mW (8.2%) |
+| Clock network at full load | 20.60 mW | 20.58 mW |
+| Sign-off `power_mw` (cells and SRAM, whole `workload` run) | 64.135 mW | 64.350 mW |
+| `clk` insertion at the registers at slow, mean | 2.905 ns | 2.925 ns |
+| `clk` register skew at slow, typical, fast | 0.744, 0.483, 0.338 ns | 0.666, 0.415, 0.274 ns |
+| Port register skew at slow (sign-off) | 0.314 ns | 0.336 ns |
+| Setup slack, slow corner | +0.069 ns | +0.340 ns |
+| Hold slack, fast corner | +0.055 ns | +0.051 ns |
+| Clock pin slew at the registers, typical corner (sign-off) | 95.1 ps | 92.9 ps |
+| Static IR drop, VDD and VSS | 0.126%, 0.140% | 0.131%, 0.133% |
+| Cells at synthesis, routed | 29,151, 42,480 | 29,085, 42,398 |
+| Test control window, `clk`, measured at the narrowest | 2.043 to 6.188 ns | 1.977 to 6.619 ns |
+| Test control window, `clk`, published | 2.1 to 6.1 ns | 2.0 to 6.6 ns |
+| Test control window, `axi_clk`, measured at the narrowest | 0.221 to 12.849 ns | 0.106 to 12.846 ns |
+| Test control window, `axi_clk`, published | 0.3 to 12.8 ns | 0.2 to 12.8 ns |
+| Core reset's assertion spread at slow, limit 3.76 ns | not measured | 1.986 ns over 800 reset pins |
 
-The RTL change added two registers and moved placement and the clock tree. The tree stage met its
-slew aim this time (0.135 ns at slow), and the tree is better balanced than release 1.4's. The
-worst setup path is now the fill path's write valid to bank 7's write register gate, at 0.069 ns.
-Full-load power rose by 0.41 mW, 0.17 mW of it in the clock network.
+The RTL changes added two registers, and the rebuilt scan enable tree has 1,008 buffers (21 of
+them `sg13g2_buf_16` in its trunk and branches) in place of placement repair's 1,210, so placement
+and the clock tree moved. The worst setup path is now in
+a lerp unit at +0.340 ns, and the `clk` window ends 0.43 ns later than release 1.5's. Full-load
+power rose by 0.24 mW, outside the clock network, whose power fell by 0.02 mW. The scan enable tree
+holds still in functional operation, so it adds only leakage.
 
 ## Releases
 
@@ -109,6 +113,11 @@ the release run's on the same build. The record commit holds the run's figures.
 | 1.3 | 32b4edc | 39382b9 | r15 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Clock network power: leaf buffers sized to their registers, the tree in `sg13g2_buf_4` with half-full leaves merged, the SRAM clocks left early; read capture registers held while hold repair legalizes; views' constraints for each mode at each corner. Full load 53.10 to 48.15 mW, clock network 24.66 to 20.02 mW |
 | 1.4 | 505c7a1 | 0efb078 | r16 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | A core reset reaches the register interface only through its ready synchroniser, so it can no longer hang the interface; the reset crossing check; the test control window check against the published limits, with wire scaling; placement repair in a session of its own; views' constraints chosen with parasitics. Full load 48.57 mW |
 | 1.5 | eae4a8a | 5d8532b | r17 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | No reset's assertion can open the hold or read data gate; the reset crossing check judges those enables on the RTL and on the routed netlist; the read data crossing assertion at the core reset boundary; the bench sweeps a core reset across register reads and writes. Full load 48.98 mW |
+| 1.6 | 8ac9938 | RECORD_COMMIT | r20 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | The core's acknowledge one edge after the access and the register interface's start flag, so neither reset can have a cleared word answered OKAY or a completed access repeated; reset skew benches and the reset spread check; the scan enable tree rebuilt after the clock tree. Full load 49.22 mW |
+
+Run r18 (commit ea3337b, with the core's delayed acknowledge alone) also gave `SIGNOFF PASS` in
+`make signoff` and in its release run, but was not released, since run r20 holds both mends and a
+wider test control window (runs/r18_delayed_acknowledge.rst).
 
 ## Closed and open
 
@@ -118,11 +127,12 @@ Closed:
   self-checking testbench (`tb/`).
 - Constraints for both modes, and the flow from synthesis to GDS with scan stitching, read-capture
   registers placed under their SRAM pins, a planned clock tree held to sign-off's clock slew
-  limit, hold repair at both corners, antenna diodes at the SRAM inputs and a post-route ECO
-  stage that runs its rounds until timing and limits are met (`flow/`).
-- `make signoff` on commit eae4a8a over flow stages built from an empty build folder (run r17),
+  limit, a scan enable tree rebuilt in the clock tree's shape, hold repair at both corners,
+  antenna diodes at the SRAM inputs and a post-route ECO stage that runs its rounds until timing
+  and limits are met (`flow/`).
+- `make signoff` on commit 8ac9938 over flow stages built from an empty build folder (run r20),
   with `runs/signoff.csv` recorded, the hand-off views with their read-back (`make views`), and
-  the release run on its build (runs/r17_release_1_5.rst).
+  the release run on its build (runs/r20_release_1_6.rst).
 - A core reset reaches the register interface only through its ready synchroniser, which only the
   register interface reset clears, and the interface specification (Reset) gives the outcome at
   the boundary in `axi_clk` edges. `make reset-crossing-check` fails where a register of one clock
@@ -135,6 +145,16 @@ Closed:
   register that its own reset clears with the polarity that raises it, on the RTL
   (`make reset-crossing-check`) and on the routed netlist (`make reset-crossing-final`). Both fail
   on release 1.4, through the register interface's `state` and the core's `acknowledge`.
+- A reset whose assertion reaches the handshake's registers at different times can neither have a
+  cleared word answered with OKAY nor repeat a completed access. The core raises its acknowledge
+  from a register `served` one edge after the access, and the register interface raises its
+  request only while a register `starting` marks START. `make reset-skew-check` (core reset,
+  4,800 reads) fails on release 1.5's RTL with 12 reads answered OKAY with 0x00000000, and `make
+  reset-skew-axi` (register interface reset, 600 commits) fails on a port without `starting` with
+  16 commits repeated; both pass now and run in CI and the final checks. The assertion
+  `acknowledge_after_access` fails in every bench run on release 1.5's RTL. `make reset-spread`
+  times each reset's assertion spread on the routed block against half its clock's period, and
+  fails with the parasitics scaled by 4.
 - The crossing assertion on the read data allows a read taken after a core reset has cleared the
   acknowledge, as long as the read data has not changed since the acknowledge rose, and a new
   assertion holds the core's read data gate closed while the acknowledge is high. The `core_reset`
@@ -151,8 +171,9 @@ Closed:
   distance, the strict antenna reading, the clock report at three corners, the test control
   window against the limits that the integration notes publish, with the parasitics scaled by
   0.88 and 1.12 as well (it fails on release 1.3's layout against that release's 1.8 ns), the reset
-  crossing check on the RTL and on the routed netlist, the committed table of timing exceptions compared with the routed block, and the
-  clock network's power by level.
+  crossing check on the RTL and on the routed netlist, both reset skew benches, the reset spread,
+  the committed table of timing exceptions compared with the routed block, and the clock
+  network's power by level.
 - Bench checks of the register interface's restart after a reset and of the time at which a held
   fill beat is released, which catch the four mutants that survived at seeds 1 and 2 (plan,
   Verification).
@@ -161,45 +182,45 @@ Closed:
 - Scan shift timing models beside the functional ones, and a check of the views' GDS against the
   one that sign-off reads (integration notes, Views).
 
+No ECO script or metal-change patch exists for any layout; every release was built by the flow.
+
 Open:
 - The outline's aspect ratio, which can't meet 1.6:1 with one row of eight banks at 52% (plan,
   Floorplan). It stands in `signoff/pending`.
 - Full-load power was to fall 10% from release 1.2, to 47.8 mW. Release 1.3 gave 48.15 mW
-  (run r15), 0.35 mW above, release 1.4 48.57 mW (run r16), and release 1.5 gives 48.98 mW
-  (run r17), 1.18 mW above, since each RTL change moved placement and the clock tree. What is left
-  of the clock network is mostly fixed by the registers that capture at full load: in run r17 their
-  clock pins take 9.98 mW and the clock wires 3.40 mW of its 20.60 mW. Four changes
-  were carried to sign-off: leaf sizing (run r11, 49.65 mW), the tree in `sg13g2_buf_4` with merged
-  leaves (run r13, 48.80 mW), early SRAM clocks (run r15), and with them a clock gate of its own
-  for each bank's write address and data (run r14, 48.97 mW), whose netlist change moved placement
-  and hold repair by more than it saved, so it was taken out. Repacking the leaves and sizing the
-  data path down were judged on run r13's clock tree stage and not taken (plan, Clock network
-  power).
+  (run r15), release 1.4 48.57 mW (run r16), release 1.5 48.98 mW (run r17), and release 1.6
+  gives 49.22 mW (run r20), 1.42 mW above, since each RTL change moved placement and the clock
+  tree. What is left of the clock network is mostly fixed by the registers that capture at full
+  load: in run r20 their clock pins take 9.99 mW and the clock wires 3.40 mW of its 20.58 mW. Four
+  changes were carried to sign-off: leaf sizing (run r11, 49.65 mW), the tree in `sg13g2_buf_4`
+  with merged leaves (run r13, 48.80 mW), early SRAM clocks (run r15), and with them a clock gate
+  of its own for each bank's write address and data (run r14, 48.97 mW), whose netlist change
+  moved placement and hold repair by more than it saved, so it was taken out. Repacking the leaves
+  and sizing the data path down were judged on run r13's clock tree stage and not taken (plan,
+  Clock network power).
 - Release 1.0 (run r07) places 91 of the 128 read-capture registers farther than the plan's
   50 um of wire from their SRAM pin (worst 543 um), and the strict antenna reading finds two nets
   into bank 0's SRAM at cumulative ratios of 231.8 and 261.4 against 200 on its GDS. Releases
-  1.1 to 1.5 have neither miss.
-- The clock tree of release 1.5 is better balanced than release 1.4's but not as well as release
-  1.3's: register skew at slow is 0.744 ns against 0.988 and 0.536 ns. On the routed block two
-  SRAM clock pins read over 0.150 ns at slow, the worst 0.185 ns at bank 5's `A_CLK`, and 0.119 ns
-  at typical. Setup at slow has 69 ps of margin (release 1.4: 293), on the fill path's write valid
-  into bank 7's write register gate.
+  1.1 to 1.6 have neither miss.
+- The clock tree of release 1.6 is better balanced than release 1.5's but not as well as release
+  1.3's: register skew at slow is 0.666 ns against 0.744 and 0.536 ns. The tree stage ended with
+  its worst clock pin at 0.174 ns at slow against its aim of 0.135 ns; on the routed block no
+  clock pin reads over 0.150 ns at any corner (0.137 ns at slow). Hold at fast has 51 ps of
+  margin, on the tap crossbar's return parity registers.
 - Sign-off holds `scan_en` and `test_mode` constant in both modes and does not time their
   changes, and the flow times no hold from them. `make test-control-window` times them on the
-  final database instead, against the limits in the integration notes: in run r17 the narrowest
-  window is 2.043 to 6.188 ns after a rising edge of `clk` at the pin, at slow with the parasitics
-  scaled by 1.12, around the published 2.1 to 6.1 ns. The window moves with each layout, so the
-  published limits changed from release 1.4's 2.3 to 6.3 ns, and for `axi_clk` from 0.3 to 12.9 ns
-  to 0.3 to 12.8 ns.
-- A core reset that asserts while the core performs a read can still return a partly cleared
-  word with OKAY, found by reasoning and shown by no test. In run r17 the reset reaches the
-  earliest configuration registers 0.37 ns before the registers of the read data gate's enable
-  and the acknowledge, at slow (read in a timer session, not a committed check). At a core edge
-  inside that span the read data can load a word that the reset has partly cleared while the
-  acknowledge rises, and the acknowledge then falls when the reset reaches it. The register
-  interface answers OKAY only if its synchroniser samples that short pulse. Raising the
-  acknowledge one edge after the read data loads, with the reset tree's spread checked in timing
-  against one core period, would close this. It was not done.
+  final database instead, against the limits in the integration notes: in run r20 the narrowest
+  window is 1.977 to 6.619 ns after a rising edge of `clk` at the pin, at slow with the parasitics
+  scaled by 1.12, around the published 2.0 to 6.6 ns, and for `axi_clk` 0.106 to 12.846 ns around
+  0.2 to 12.8 ns. The window moves with each layout, so the published limits change with it
+  (release 1.5: 2.1 to 6.1 ns and 0.3 to 12.8 ns).
+- The core's `ready` can still rise for one core edge when a second core reset reaches
+  `request_sync` before `ready` while the core is recovering from a first one. The register
+  interface can then only raise a request that the core ignores or answer SLVERR, which the
+  interface specification's Reset rule allows. Found by reasoning; no test shows it (plan,
+  Verification).
+- The reset skew benches force the early registers in simulation at a fixed 0.40 ns; they do not
+  take the spread from the routed block, whose figures `make reset-spread` checks separately.
 - The crossing assertions run on the RTL only, from one seed and without delays. The argument that
   the register file's nine clock-gate enables can't glitch from a changing hold register was
   checked once in a timer session and is not a committed check.
@@ -217,14 +238,14 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, the
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
-four-state reset, reset crossing, latency and scan shift checks, and the crossing assertions. On
-a clean clone of commit 5cb137d it took 4.5 minutes on 8 threads with an empty `HOME`, on the
-machine of run r17.
+four-state reset, reset crossing, reset skew (both parts), latency and scan shift checks, and the
+crossing assertions. On a clean clone of commit CI_COMMIT it took CI_MINUTES minutes on 8 threads
+with an empty `HOME`, on the machine of run r20.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
 signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
-checks on the routed block and `make views`. It runs outside CI. In run r17 the flow took
-32 minutes from synthesis to GDS, and the sign-off run about 25 minutes, most of it DRC.
+checks on the routed block and `make views`. It runs outside CI. In run r20 the flow took
+36 minutes from synthesis to GDS, and the sign-off run 30 minutes, most of it DRC.
 
 | Target | What it does |
 |---|---|
@@ -241,6 +262,8 @@ checks on the routed block and `make views`. It runs outside CI. In run r17 the 
 | `make views` | Hand-off views of the routed block in `build/views/`, with their timing reports and read-back |
 | `make reset-crossing-check` | Fails where a register of one clock reads a register that the other domain's reset clears, other than through a synchroniser's first stage, or where a register read by the other domain has a load enable that its own reset's assertion can raise, on the elaborated RTL |
 | `make reset-crossing-final` | The same check on the routed netlist, with each cell's Liberty function |
+| `make reset-skew-check`, `reset-skew-axi` | The register file in Icarus Verilog with a core reset, or a register interface reset, that reaches some of its registers 0.40 ns before the others; each access is judged by the interface specification's Reset rule |
+| `make reset-spread` | Each reset's assertion spread from its synchroniser to every reset pin on the routed block, at slow and fast, against half its clock's period |
 | `make crossing-check` | The testbench on the RTL with assertions that the register handshake's held data stays still while the other clock may load it |
 | `make exception-table`, `exception-check` | Write the table of timing exceptions by endpoint group (`doc/exception_table.rst`) from the routed block, or compare the committed table with it |
 | `make ci` | The test command |
