@@ -113,7 +113,7 @@ the release run's on the same build. The record commit holds the run's figures.
 | 1.3 | 32b4edc | 39382b9 | r15 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | Clock network power: leaf buffers sized to their registers, the tree in `sg13g2_buf_4` with half-full leaves merged, the SRAM clocks left early; read capture registers held while hold repair legalizes; views' constraints for each mode at each corner. Full load 53.10 to 48.15 mW, clock network 24.66 to 20.02 mW |
 | 1.4 | 505c7a1 | 0efb078 | r16 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | A core reset reaches the register interface only through its ready synchroniser, so it can no longer hang the interface; the reset crossing check; the test control window check against the published limits, with wire scaling; placement repair in a session of its own; views' constraints chosen with parasitics. Full load 48.57 mW |
 | 1.5 | eae4a8a | 5d8532b | r17 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | No reset's assertion can open the hold or read data gate; the reset crossing check judges those enables on the RTL and on the routed netlist; the read data crossing assertion at the core reset boundary; the bench sweeps a core reset across register reads and writes. Full load 48.98 mW |
-| 1.6 | 8ac9938 | RECORD_COMMIT | r20 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | The core's acknowledge one edge after the access and the register interface's start flag, so neither reset can have a cleared word answered OKAY or a completed access repeated; reset skew benches and the reset spread check; the scan enable tree rebuilt after the clock tree. Full load 49.22 mW |
+| 1.6 | 8ac9938 | c26a221 | r20 | `SIGNOFF PASS`, release run `SIGNOFF PASS` | The core's acknowledge one edge after the access and the register interface's start flag, so neither reset can have a cleared word answered OKAY or a completed access repeated; reset skew benches and the reset spread check; the scan enable tree rebuilt after the clock tree. Full load 49.22 mW |
 
 Run r18 (commit ea3337b, with the core's delayed acknowledge alone) also gave `SIGNOFF PASS` in
 `make signoff` and in its release run, but was not released, since run r20 holds both mends and a
@@ -239,7 +239,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's unit t
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
 four-state reset, reset crossing, reset skew (both parts), latency and scan shift checks, and the
-crossing assertions. On a clean clone of commit CI_COMMIT it took CI_MINUTES minutes on 8 threads
+crossing assertions. On a clean clone of commit c26a221 it took 5.9 minutes on 8 threads
 with an empty `HOME`, on the machine of run r20.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
