@@ -18,17 +18,11 @@ inputs differ (runs/r20_release_1_6.rst). One requirement is not met, and sign-o
 it: the outline is 5.68:1 against about 1.6:1 (see the plan, Floorplan). Main differs from commit
 8ac9938 in documents and run records.
 
-Release 1.6 mends two faults of one kind at the register handshake, where a reset's assertion
-reaches the registers at different times. The core raised its acknowledge at the edge at which it
-loaded the read data, so a core reset that reached the configuration registers first could have a
-cleared word answered with OKAY. It now sets a register `served` at the access edge and raises the
-acknowledge one edge later. And a register interface reset that reached bit 1 of the port's state
-register first could turn RESPOND into START and repeat a completed access. The port now raises
-its request only while a register `starting`, cleared by that reset, marks START. `make
-reset-skew-check` and `make reset-skew-axi` simulate each case with the reset skewed by 0.40 ns
-and fail on the earlier RTL, and `make reset-spread` times each reset's spread on the routed block.
-The flow also rebuilds the scan enable tree after the clock tree, in the clock tree's shape, which
-widens the test control window for `clk` from 2.1 to 6.1 ns to 2.0 to 6.6 ns after the edge.
+Release 1.6 holds the core's delayed acknowledge and the register interface's start flag, so a
+reset whose assertion reaches the register handshake's registers at different times can neither
+have a cleared word answered with OKAY nor repeat a completed access (see Closed). Its flow builds
+the scan enable tree in the clock tree's shape, and the published test control window for `clk`
+is 2.0 to 6.6 ns after the edge.
 
 The RTL was frozen at commit dd7cd69 with the outline: core 3499.68 x 616.14 um, die
 3519.84 x 638.82 um, aspect ratio 5.68:1. Six changes followed (see the plan, RTL freeze): the
