@@ -3,8 +3,8 @@ r19: the register interface's start flag, not released
 
 Run r19 built commit ab24482, which adds to the RTL of run r18 one register in the register
 interface, ``starting``, so that the request rises only while it marks START. The change mends a
-repeated access after a register interface reset that reaches the state register's bit 1 first
-(design review, finding 20). The run was not released, and commit 33b943a took the change back.
+repeated access after a register interface reset that reaches the state register's bit 1 first.
+The run was not released, and commit 33b943a took the change back.
 
 How it was run
 --------------
@@ -55,8 +55,8 @@ west pin, most of them ``sg13g2_buf_2`` and ``sg13g2_buf_4`` left by repair and 
 6.29 ns from the pin to the gate. Sign-off holds ``scan_en`` constant, so it does not time this
 path: ``signoff run --only corners,parasitics,slack,clocks,electrical`` on this build passed all
 five. But the test control window check would close the window for ``clk`` to about 2.1 to
-2.7 ns after the edge at the pin, far inside the published 2.2 to 5.1 ns. A rebuilt ``scan_en``
-distribution would need a flow change and another run, which did not fit this release, so the
-release was built from run r18's RTL instead.
+2.7 ns after the edge at the pin, far inside the published 2.2 to 5.1 ns. The change came back in
+commit 7c0aa18, with the scan enable tree rebuilt at the clock tree stage (742ae8c), and was
+released in run r20 (r20_release_1_6.rst).
 
 Not run: ``make signoff`` and the project's checks on the routed block.
