@@ -1495,6 +1495,13 @@ module vts_tb;
       sample_ready_percent = 100;
       wait_for_drain(20000);
       expect_register(STATUS, 0);
+
+      // A write that reached a register through a wrong address bit would change a staging register or commit a slot
+      progress("a write to every address outside the staging registers and SLOT_COMMIT, then every address read");
+      for (int a = 8'h14; a < 256; a += 4)
+        write_register(8'(a), 32'hFFFF_FFFF ^ {4{8'(a)}});
+      for (int a = 0; a < 256; a += 4)
+        expect_register(8'(a));
     endtask
 
     // Volume faces, edge replication and saturation
@@ -1794,6 +1801,22 @@ module vts_tb;
       test_core_reset_in_test_mode();
       if (unknown_samples - unknown_before != 10)
         report_error("samples in test mode read unfilled slots");
+
+      // Slot 1 active and slot 2 committed with every writable bit set, so that a register that kept its value
+      // through the reset reads non-zero
+      progress("every register after a core reset, with each writable bit set before it");
+      for (int a = 0; a < 16; a += 4)
+        write_register(8'(a), 32'hFFFF_FFFF);
+      write_register(SLOT_COMMIT, 32'd1);
+      queue_brick(1, 0);
+      wait_fills_sent();
+      wait_cycles(10);
+      write_register(SLOT_COMMIT, 32'd2);
+      expect_every_register();
+      @(negedge clk);
+      core_reset_pulse(3 * period_ns);
+      wait_core_ready();
+      expect_every_register();
     endtask
 
     // Both resets act on their pins directly in test mode
