@@ -202,8 +202,13 @@ reset-spread: final
 crossing-check:
 	python3 scripts/crossing_assertions.py --out build/checks/crossing --threads 3
 
+# Listed one-line RTL faults, each of which must fail a testbench run
+.PHONY: fault-replay
+fault-replay:
+	python3 scripts/fault_replay.py --out build/checks/fault_replay --threads 3
+
 # Continuous integration
-ci: model-test function flow-ci gating-check reset-check reset-crossing-check reset-skew-check reset-skew-axi latency-check scan-check crossing-check
+ci: model-test function flow-ci gating-check reset-check reset-crossing-check reset-skew-check reset-skew-axi latency-check scan-check crossing-check fault-replay
 
 # Checks on the routed block
 .PHONY: signoff final-checks scan-final latency-final power-final floorplan-final antenna-final

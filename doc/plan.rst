@@ -958,7 +958,8 @@ contents on a core reset. The runs, each selected by ``+test=NAME``:
        consecutive cycles, a full context table with descriptors waiting
    * - ``config``
      - Staging writes and commits under a live ray, a half-written origin at a brick's last beat,
-       a second commit, read-back of every register
+       a second commit, read-back of every register, a write to every address outside the staging
+       registers and ``SLOT_COMMIT`` followed by a read of all 64 addresses
    * - ``edges``
      - Edge replication, volumes that are not multiples of 7, positions below the origin,
        position and lod saturation, the sign boundary
@@ -966,7 +967,8 @@ contents on a core reset. The runs, each selected by ``+test=NAME``:
      - Core reset in mid-traffic, core resets shorter than an ``axi_clk`` period during an
        access, a core reset swept across a register read and across a register write from its
        transfer to its response,
-       transfers in the first cycle after the reset
+       transfers in the first cycle after the reset, and every register read after a core reset
+       that meets each writable bit set, one slot active and one committed
    * - ``axi_reset``
      - Register interface reset during an access, access in the first cycle after it
    * - ``latency``
@@ -975,7 +977,12 @@ contents on a core reset. The runs, each selected by ``+test=NAME``:
      - The model's vector file
 
 The sign-off command runs the bench on the RTL and on the netlists, and counts the mutants it
-catches. The project's own scripts cover what the command does not measure: the clock-gating share
+catches. ``scripts/fault_replay.py`` (``make fault-replay``) keeps one-line RTL faults that once
+passed every run, listed in ``tests/faults.toml``: it builds the bench with each fault in and
+fails unless one of the fault's named runs fails, and fails when a listed line no longer reads as
+given. The two listed faults are a core reset that leaves ``ORIGIN_Z``'s face clamp flags as they
+were, caught by ``core_reset``, and a write address that loses bit 7, so that a write to 0x80 to
+0xBC reaches the register 0x80 below it, caught by ``config``. The project's own scripts cover what the command does not measure: the clock-gating share
 (``scripts/clock_gating_share.py``), the floorplan and scan targets
 (``scripts/check_floorplan.py``), and the resets' crossings (``scripts/reset_crossing.py``). Each
 reset asserts asynchronously while the other domain keeps running. That script elaborates the RTL

@@ -16,7 +16,8 @@ run's. Its flow stages were built from an empty build folder in a fresh clone ho
 flow of commits 7c0aa18 and 742ae8c, and `make signoff` at 8ac9938 kept them, since no stage's
 inputs differ (runs/r20_release_1_6.rst). One requirement is not met, and sign-off does not judge
 it: the outline is 5.68:1 against about 1.6:1 (see the plan, Floorplan). Main differs from commit
-8ac9938 in documents and run records.
+8ac9938 in documents, run records, the testbench and the fault replay check; its RTL and flow are
+the same.
 
 Release 1.6 holds the core's delayed acknowledge and the register interface's start flag, so a
 reset whose assertion reaches the register handshake's registers at different times can neither
@@ -171,6 +172,13 @@ Closed:
 - Bench checks of the register interface's restart after a reset and of the time at which a held
   fill beat is released, which catch the four mutants that survived at seeds 1 and 2 (plan,
   Verification).
+- Bench phases for two one-line RTL faults that passed every check: the `config` run writes to
+  every address outside the staging registers and `SLOT_COMMIT` and then reads all 64 addresses,
+  and the `core_reset` run sets every writable register bit, with one slot active and one
+  committed, before a core reset and reads every register after it. `make fault-replay` (in `make
+  ci`) builds the bench with each fault listed in `tests/faults.toml` (a core reset that leaves
+  `ORIGIN_Z`'s face clamp flags, a write address that loses bit 7) and fails unless a named run
+  fails on it; with the bench of commit 28762a2 it fails on both.
 - The timing exceptions traced by endpoint group (`doc/exception_table.rst`, plan, Timing
   exceptions), and assertions on the register handshake's held data in `make crossing-check`.
 - Scan shift timing models beside the functional ones, and a check of the views' GDS against the
@@ -232,8 +240,8 @@ Open:
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, the
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
-four-state reset, reset crossing, reset skew (both parts), latency and scan shift checks, and the
-crossing assertions. On a clean clone of commit c26a221 it took 5.9 minutes on 8 threads
+four-state reset, reset crossing, reset skew (both parts), latency and scan shift checks, the
+crossing assertions and the fault replay. On a clean clone of commit c26a221 it took 5.9 minutes on 8 threads
 with an empty `HOME`, on the machine of run r20.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
@@ -259,6 +267,7 @@ checks on the routed block and `make views`. It runs outside CI. In run r20 the 
 | `make reset-skew-check`, `reset-skew-axi` | The register file in Icarus Verilog with a core reset, or a register interface reset, that reaches some of its registers 0.40 ns before the others; each access is judged by the interface specification's Reset rule |
 | `make reset-spread` | Each reset's assertion spread from its synchroniser to every reset pin on the routed block, at slow and fast, against half its clock's period |
 | `make crossing-check` | The testbench on the RTL with assertions that the register handshake's held data stays still while the other clock may load it |
+| `make fault-replay` | The testbench on the RTL with each one-line fault of `tests/faults.toml` in turn; fails unless a named run fails on each, or if a run fails without it |
 | `make exception-table`, `exception-check` | Write the table of timing exceptions by endpoint group (`doc/exception_table.rst`) from the routed block, or compare the committed table with it |
 | `make ci` | The test command |
 | `make signoff` | Rebuild to GDS, sign-off, the checks on the routed block and the views |
@@ -275,6 +284,7 @@ installs pytest). Build products go to `build/`.
 | `tb/` | Testbench, SRAM model, clock-gate cell model |
 | `model/` | Python reference model, its tests and the vector generator |
 | `flow/` | Synthesis settings, OpenROAD stages, constraints |
+| `tests/` | The model's sample vectors, and the one-line RTL faults that `make fault-replay` replays |
 | `scripts/` | The project's own checks and their simulation benches |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table, run records and pictures |
