@@ -229,3 +229,13 @@ first column.
      - 0
      - 1,235,176
      - 42,398
+   * - `r21 <r21_bench_faults.rst>`_
+     - c5728f8 (RTL and flow of 8ac9938)
+     - GDS, make signoff, views
+     - +0.340
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,235,176
+     - 42,398

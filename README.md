@@ -17,7 +17,9 @@ flow of commits 7c0aa18 and 742ae8c, and `make signoff` at 8ac9938 kept them, si
 inputs differ (runs/r20_release_1_6.rst). One requirement is not met, and sign-off does not judge
 it: the outline is 5.68:1 against about 1.6:1 (see the plan, Floorplan). Main differs from commit
 8ac9938 in documents, run records, the testbench and the fault replay check; its RTL and flow are
-the same.
+the same. Run r21, `make signoff` at commit c5728f8 over the same RTL and flow rebuilt from an
+empty build folder on another machine, gave `SIGNOFF PASS` with the current testbench and every
+figure equal to run r20's (runs/r21_bench_faults.rst).
 
 Release 1.6 holds the core's delayed acknowledge and the register interface's start flag, so a
 reset whose assertion reaches the register handshake's registers at different times can neither
@@ -241,8 +243,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's unit t
 sign-off command on the lock, design, bench, coverage and mutants, the flow from synthesis through
 placement, the early sign-off run on the placed database, and the floorplan, clock-gating,
 four-state reset, reset crossing, reset skew (both parts), latency and scan shift checks, the
-crossing assertions and the fault replay. On a clean clone of commit c26a221 it took 5.9 minutes on 8 threads
-with an empty `HOME`, on the machine of run r20.
+crossing assertions and the fault replay. On a clean clone of commit c5728f8 it took 5.4 minutes
+on 8 threads with an empty `HOME`, on the machine of run r21.
 
 `make signoff` rebuilds the block from the checkout to GDS, then runs `signoff run
 signoff/vts.toml` in full with `--record` on 8 threads and, beside it on 4 threads, the project's
